@@ -47,6 +47,14 @@ set_output_delay {*}$core_edge -min 0 $stream_outputs
 # Scan ports carry data only in shift mode, and scan_en and test_mode hold still
 # through each mode, so at core_clk they get nearly the whole cycle.
 set_input_delay {*}$core_edge 0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode change only between modes: the test controller
+# switches them with the shift clock (10 ns) or with the clock stopped, and
+# sign-off holds them constant in each mode. The flow keeps them free so that
+# the shift paths get hold repair; at core_clk their nets to the far tiles
+# could not meet one period (-245 ps into u_tile_6/scan_en, top run 12) and
+# took every setup repair round. Their wires are bounded by half a shift
+# period instead.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 100 [get_ports {scan_out[*]}]

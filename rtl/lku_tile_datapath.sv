@@ -179,8 +179,11 @@ module lku_tile_datapath
     // ------------------------------------------------------------
     // Sources, sums and negation take one cycle and are registered, so the
     // multiplier operand select only picks the registered lane.
-    logic [3:0]   lane_a_source;
-    logic [3:0]   lane_b_source;
+    // alpha^2 takes alpha on both lanes in the same cycle: one register
+    // selects it for both (the schedule has one control bit for it).
+    logic         lane_alpha_source;
+    logic [3:1]   lane_a_source;
+    logic [3:1]   lane_b_source;
     logic [123:0] lane_a_value;
     logic [123:0] lane_b_value;
     logic [92:0]  lane_a;
@@ -188,27 +191,24 @@ module lku_tile_datapath
 
     // In a LOAD_ALPHA period alpha replaces the table's sources.
     always_ff @(posedge datapath_clk) begin
-        logic alpha_a;
-        logic alpha_b;
-        alpha_a = alpha_mode_next && control_ahead[C_ALPHA_LA];
-        alpha_b = alpha_mode_next && control_ahead[C_ALPHA_LB];
+        logic alpha_l;
+        alpha_l = alpha_mode_next && control_ahead[C_ALPHA_L];
 
-        lane_a_source[0] <= alpha_a;
-        lane_a_source[1] <= !alpha_a && control_ahead[C_LA_QR];
-        lane_a_source[2] <= !alpha_a && control_ahead[C_LA_BR0];
-        lane_a_source[3] <= !alpha_a && control_ahead[C_LA_BR1];
+        lane_alpha_source <= alpha_l;
+        lane_a_source[1]  <= !alpha_l && control_ahead[C_LA_QR];
+        lane_a_source[2]  <= !alpha_l && control_ahead[C_LA_BR0];
+        lane_a_source[3]  <= !alpha_l && control_ahead[C_LA_BR1];
 
-        lane_b_source[0] <= alpha_b;
-        lane_b_source[1] <= !alpha_b && control_ahead[C_LB_BANK];
-        lane_b_source[2] <= !alpha_b && control_ahead[C_LB_N];
-        lane_b_source[3] <= !alpha_b && control_ahead[C_LB_QR];
+        lane_b_source[1]  <= !alpha_l && control_ahead[C_LB_BANK];
+        lane_b_source[2]  <= !alpha_l && control_ahead[C_LB_N];
+        lane_b_source[3]  <= !alpha_l && control_ahead[C_LB_QR];
     end
 
-    assign lane_a_value = ({124{lane_a_source[0]}} & alpha) |
+    assign lane_a_value = ({124{lane_alpha_source}} & alpha) |
                           ({124{lane_a_source[1]}} & qr) |
                           ({124{lane_a_source[2]}} & br[0]) |
                           ({124{lane_a_source[3]}} & br[1]);
-    assign lane_b_value = ({124{lane_b_source[0]}} & alpha) |
+    assign lane_b_value = ({124{lane_alpha_source}} & alpha) |
                           ({124{lane_b_source[1]}} & read_q) |
                           ({124{lane_b_source[2]}} & {62'd0, norm}) |
                           ({124{lane_b_source[3]}} & qr);

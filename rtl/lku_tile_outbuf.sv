@@ -99,18 +99,24 @@ module lku_tile_outbuf #(
     // ------------------------------------------------------------
     // Term beats, straight from flops
     // ------------------------------------------------------------
+    // term_valid and term_flag reset: the flag is a control bit that the
+    // spine reads, so it is known from reset on, not only after the first
+    // term. term_data is qualified by term_valid and has no reset.
     always_ff @(posedge clk) begin
         if (reset) begin
             term_valid <= 1'b0;
+            term_flag  <= 1'b0;
         end else begin
             term_valid <= send;
+            if (send) begin
+                term_flag <= entry[read_pointer][124];
+            end
         end
     end
 
     always_ff @(posedge storage_clk) begin
         if (send) begin
             term_data <= entry[read_pointer][123:0];
-            term_flag <= entry[read_pointer][124];
         end
     end
 

@@ -175,3 +175,45 @@ and reached the second pass of its detailed route (24,988 violations after
 the first pass, as in the original route). It was stopped unfinished to
 leave the machine to the landing checks, so its database has no sign-off,
 and the recorded sign-off above is that of the ECO of commit d4f1c77.
+
+Tile run 6: the RTL after freeze, scan output buffers in the flow
+-----------------------------------------------------------------
+
+Run 6 rebuilt the tile from synthesis with the two RTL changes after freeze
+(``runs/rtl-freeze.rst``) and with the scan output buffers placed by chain
+stitching instead of by the ECO. The record of run 5 above took the missing
+``lane_a_source[0]`` for a register that synthesis reduced to a constant.
+It was merged instead: the schedule set the two alpha selects in the same
+slots, so ``lane_a_source[0]`` and ``lane_b_source[0]`` always held the same
+value, and synthesis kept one of them. The RTL now has one register for
+both lanes.
+
+Synthesis gave 71,942 cells (run 5: 71,591) and the same outline (49.6% of
+the core at the scan netlist). The flow's steps and their times at 8 threads::
+
+    [INFO FLW-0905] Stitched 11346 flops into 40 chains, longest 284, 18319 um between flops.
+    [INFO FLW-0907] Buffered 40 scan output ports.
+    3_3_place_gp      12:20
+    4_1_cts            2:20     1,286 hold endpoints, 2,186 hold buffers
+    5_1_grt            4:44     overflow 0; 108 hold endpoints, 107 buffers; slack +10.4 ps
+    5_2_route         42:47     0 violations, peak 25.5 GB
+
+The ECO stage found no port to buffer and no setup path within 5 ps, so it
+changed nothing, and ``signoff run signoff/lku_tile.toml --record`` ran on
+that database. It passed every check but one with a figure: ``rtl``,
+``parasitics``, ``power`` and ``ir`` now pass (their pending rows were
+removed), with 34.47 mW at the workload and setup slack +27.0 ps. ``slack``
+failed on hold at FF::
+
+    fail hold/func/FF: -0.003146 ns (at least 0), u_datapath/u_store/entry[1][1709]$_DFFE_PP_/QN to u_outbuf/entry[6][121]$_DFFE_PP_/SI; 1 of 22697 endpoints miss
+
+A scan hop between the window store and the output buffer, whose capture
+flop sits on the output storage gate's branch, 38 ps later in the tree than
+the datapath gate's. The flow's own view had read the routed parasitics once
+for both corners and saw no miss. Read a corner at a time, the same
+database showed the -3.1 ps, so the ECO now reads the parasitics that way and
+repairs hold below a margin of 6 ps, the margin that flat timing takes from
+a block (closing notes of the sign-off command)::
+
+    [INFO RSZ-0046] Found 169 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 172 hold buffers.

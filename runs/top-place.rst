@@ -208,3 +208,61 @@ to 195 ps at FF, and a LEF whose obstructions start at y = 0.949 um instead
 of the placement views' 1.057 um. The top's next pass starts from its
 floorplan with these views, so that the layout and the LEF that sign-off
 checks it against are the same.
+
+Run 12: chains in the spine, port buffers, repair on global routes
+------------------------------------------------------------------
+
+Run 12 started from synthesis with the routed tile's views (tile run 5,
+after its ECO) and three changes from run 11:
+
+* The spine's flops take the last top chains in horizontal bands, each
+  chain out east along one band and back west along the next, so that every
+  top chain starts and ends in the head beside its west-edge ports::
+
+      [INFO FLW-0905] Stitched 5777 flops into 21 chains, longest 289, 14510 um between flops.
+      [INFO FLW-0909] 6 chains in bands for the 1733 flops east of 41.472 um.
+
+  Run 11 had 30,690 um between flops and chain ends up to 590 um from their
+  ports.
+* Chain stitching puts a buffer beside each scan output port that port
+  buffering left alone (a tied output), so that no port sits on a flop's
+  functional net (``Buffered 21 scan output ports``; 40 in the tile).
+* The top's global route stage repairs on the global routes itself, as the
+  stock stage does, moves any cell that the resizer put over a tile to the
+  nearest point outside it before legalization, and lets each incremental
+  route keep its overflow.
+
+The clock tree stage put the tiles' flops at 704.4 ps and added 5 buffers
+ahead of the register tree; hold repair added 4,630 buffers at 2,077
+endpoints. With placement wires, setup at SS failed only on ``scan_en``
+into the tiles (-246.1 ps; sign-off holds it by case analysis) and on
+``m_axis_tready`` into the collector's output registers (-60.3 ps: those
+registers are clocked 116 ps before the mean clock arrival that the input
+budget counts from, and three hold buffers sit on the input).
+
+The stock global route (4 minutes) overflowed by 34 (M4 19, M6 15) with
+523 mm of wire, and the estimated slack was -846.6 ps (setup) and -24.7 ps
+(hold). 620 nets had guides more than twice their pin box's half perimeter
+plus 40 um. The worst setup paths ran through such nets: ``net5030`` (167 um
+between its pins, from the head to the spine) was routed 551 um, east along
+the spine to the first channel, up the channel to the die's north edge and
+back west, and its buffer took 958 ps. 444 nets have pins on both sides of
+the head's east edge, against the plan's 280 signals at the spine's west
+mouth, so the router sends the rest round the tiles.
+
+Two global routes of the same database compared the router's options:
+``-critical_nets_percentage 10`` gave the same result; ``-resistance_aware``
+gave -603.9 ps (setup), -3.6 ps (hold) and an overflow of 16, and the stage
+now uses it. The repair on global routes then moved 24 cells off the tiles
+and ended at::
+
+    worst slack max -240.02               (scan_en into u_tile_6)
+    worst slack min 8.31
+    tns max -1383.83
+    Total          4856588        787444           16.21%             2 /  0 / 16
+
+A trial that spread the stream ports over four times the edge length and
+moved port buffers beside their ports was stopped after placement: the
+count of nets across the head's east edge did not fall (499 against 444),
+because the stream port buffers already sat in the head. The change was
+not kept.

@@ -100,7 +100,7 @@ def control_fields(multipliers):
         fields += [(f"SGL{j}_{name}", 1) for name in SINGLE_DESTINATIONS] + [(f"SGL{j}_STAGE", 2)]
     fields += [(name, 1) for name in ("LA_QR", "LA_BR0", "LA_BR1", "LA_X", "LA_Y",
                                       "LB_BANK", "LB_N", "LB_QR", "LB_X", "LB_Y", "LB_NEG_R", "LB_NEG_I",
-                                      "ALPHA_LA", "ALPHA_LB")]
+                                      "ALPHA_L")]
     fields += [(f"RD_ENTRY{n}", 1) for n in range(READ_ENTRIES)] + [("RD_STAGE", 2), ("QR_LOAD", 1)]
     fields += [(name, 1) for name in ("ASM_P0", "ASM_P1", "ASM_P2", "ASM_PASS", "ALPHA_ASM")]
     fields += [(f"ASM_{name}", 1) for name in ASSEMBLER_DESTINATIONS] + [("ASM_STAGE", 2)]
@@ -495,8 +495,12 @@ def build_schedule_at(multipliers, exp_start):
     alpha_times = chain_times[7]
     if alpha_times[2] + ASM_WRITE >= period or alpha_times[0] - max(LANE_FETCH_A, LANE_FETCH_B) < 0:
         raise RuntimeError("chain7 leaves stage 0; alpha^2 cannot borrow it")
+    # alpha^2 puts alpha on both lanes in the same cycle, so one control bit
+    # (and one source register in the datapath) serves both lanes.
+    if LANE_FETCH_A != LANE_FETCH_B:
+        raise RuntimeError("ALPHA_L selects alpha on both lanes at once: lane fetch leads must be equal")
     for time in alpha_times:
-        schedule.commit([], [(time - LANE_FETCH_A, "ALPHA_LA", 1), (time - LANE_FETCH_B, "ALPHA_LB", 1),
+        schedule.commit([], [(time - LANE_FETCH_A, "ALPHA_L", 1),
                              (time + ASM_WRITE, "ALPHA_ASM", 1)], "alpha")
 
     # d(7) is stored scaled by w(8), so that R(7) d(7) is term 8
@@ -718,13 +722,13 @@ class Executor:
             return (r, i, (r + i) % P)
 
         la = lb = None
-        if alpha_mode and c("ALPHA_LA"):
+        if alpha_mode and c("ALPHA_L"):
             la = reg["ALPHA"]
         else:
             for name in ("QR", "BR0", "BR1"):
                 if c(f"LA_{name}"):
                     la = reg[name]
-        if alpha_mode and c("ALPHA_LB"):
+        if alpha_mode and c("ALPHA_L"):
             lb = reg["ALPHA"]
         elif c("LB_BANK"):
             lb = read

@@ -1,5 +1,5 @@
 # ============================================================
-# eco.tcl  Scan output buffers and setup repair, routed database
+# eco.tcl  Scan output buffers, hold and setup repair, routed database
 # ============================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -10,7 +10,16 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(ECO_SOURCE)/6_final.spef
+# One read for each corner: read once, the fast corner's hold came out a few
+# ps better than sign-off's, which reads the parasitics a corner at a time.
+if { [env_var_exists_and_non_empty CORNERS] } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  }
+} else {
+  read_spef $::env(ECO_SOURCE)/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,47 +34,52 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [flavourless [[$inst getMaster] getName]] [$inst getLocation]]
 }
 
-# Fill and decap cells came after the first detailed route, and a decap
-# beside a pin can leave it no access point, so all of them go until the
-# ECO is routed.
-set removed 0
-foreach inst [$block getInsts] {
-  if { [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-utl::info FLW 980 "Removed $removed fill and decap cells."
-global_route -start_incremental
-
 # ------------------------------------------------------------
 # Scan output buffers
 # ------------------------------------------------------------
-# Chain stitching joins each scan output port to the net of the last flop of
-# its chain, which may also feed logic. The port moves to a net of its own,
-# driven by a buffer beside the port from the flop's net.
-set buffer_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set buffered 0
+# A scan output port must not sit on the net of its chain's last flop,
+# which may also feed logic. Chain stitching now puts a buffer beside each
+# such port; an older database may still have the port on the flop's net,
+# and then the port moves to a net of its own, driven by a buffer beside
+# the port from the flop's net.
+set unbuffered {}
 foreach bterm [$block getBTerms] {
   if { ![string match scan_out* [$bterm getName]] } {
     continue
   }
-  set net [$bterm getNet]
   set drivers {}
-  foreach iterm [$net getITerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
     if { [$iterm isOutputSignal] } {
       lappend drivers $iterm
     }
   }
-  if { [llength $drivers] != 1 } {
-    continue
+  if { [llength $drivers] == 1 && [regexp {^(SDF|DFF)} [[[[lindex $drivers 0] getInst] getMaster] getName]] } {
+    lappend unbuffered $bterm
   }
-  if { ![regexp {^(SDF|DFF)} [[[[lindex $drivers 0] getInst] getMaster] getName]] } {
-    continue
-  }
+}
+set reroute [expr { [llength $unbuffered] > 0 }]
 
+if { $reroute } {
+  # Fill and decap cells came after the first detailed route, and a decap
+  # beside a pin can leave it no access point, so all of them go until the
+  # ECO is routed.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  utl::info FLW 980 "Removed $removed fill and decap cells."
+  global_route -start_incremental
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffered 0
+foreach bterm $unbuffered {
+  set net [$bterm getNet]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr { max([$core xMin], min([$core xMax] - [$buffer_master getWidth], ([$box xMin] + [$box xMax]) / 2)) }]
   set y [expr { max([$core yMin], min([$core yMax] - $row_height, ([$box yMin] + [$box yMax]) / 2)) }]
@@ -87,6 +101,32 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 utl::info FLW 981 "Buffered $buffered scan output ports."
+
+# ------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------
+# Delay buffers on the endpoints that miss hold by less than the margin
+# (tile run 6: one scan input at FF, -3.1 ps at sign-off). New cells are
+# placed and routed below.
+set hold_buffers 0
+if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN) } {
+  if { $reroute == 0 } {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if { [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    utl::info FLW 980 "Removed $removed fill and decap cells."
+    global_route -start_incremental
+    set reroute 1
+  }
+  set hold_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set hold_buffers [expr { [llength [$block getInsts]] - $hold_before }]
+}
+utl::info FLW 988 "$hold_buffers hold buffers."
 
 # ------------------------------------------------------------
 # Setup repair
@@ -135,55 +175,61 @@ for { set round 0 } { $round < $::env(ECO_SWAP_ROUNDS) } { incr round } {
 report_worst_slack -max
 utl::info FLW 984 "Swapped $swapped cells to a faster threshold flavour."
 
-# Cells that were there before stay put: only new and resized cells move
-# into the free sites.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [flavourless [[$inst getMaster] getName]]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-global_connect
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# ------------------------------------------------------------
-# Reroute what changed
-# ------------------------------------------------------------
-# Only the nets of new and moved cells lose their wires: the incremental
-# global route plans only nets whose pins changed, so a wire taken from any
-# other net would leave it open.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [flavourless [[$inst getMaster] getName]] [$inst getLocation]]
-  if { [dict exists $before $name] && [dict get $before $name] == $now } {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+# A threshold swap keeps the cell's layout and pins, so with no new cell
+# the routed wires stand as they are and only the GDS is written again.
+if { $reroute } {
+  # Cells that were there before stay put: only new and resized cells move
+  # into the free sites.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [flavourless [[$inst getMaster] getName]]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
+  global_connect
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # ------------------------------------------------------------
+  # Reroute what changed
+  # ------------------------------------------------------------
+  # Only the nets of new and moved cells lose their wires: the incremental
+  # global route plans only nets whose pins changed, so a wire taken from any
+  # other net would leave it open.
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [flavourless [[$inst getMaster] getName]] [$inst getLocation]]
+    if { [dict exists $before $name] && [dict get $before $name] == $now } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::info FLW 982 "$changed cells new, resized or moved; their nets are routed again."
+
+  # Access points as the flow's global route stage finds them. Without them
+  # the router found none on untouched pins (DRT-1231).
+  pin_access
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+} else {
+  utl::info FLW 983 "No new cells: the routing stands; only threshold flavours changed."
 }
-utl::info FLW 982 "$changed cells new, resized or moved; their nets are routed again."
-
-# Access points as the flow's global route stage finds them. Without them
-# the router found none on untouched pins (DRT-1231).
-pin_access
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -92,7 +92,7 @@ tile-final: tile-route
 	mkdir -p $(TILE_FINAL)
 	$(TILE_ECO) run RUN_SCRIPT=$(TILE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=$(TILE_ROOT)/constraints/lku_tile.sdc \
-	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 \
+	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 \
 	  ECO_SWAP_ROUNDS=5 ECO_SWAP_PATHS=50
 	$(TILE_ECO) do-6_report
 	$(TILE_ECO) do-gds

@@ -28,7 +28,9 @@ SRAM_LIB                 = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export TILE_LEF          = $(TILE_ABSTRACT)/lku_tile.lef
 export ADDITIONAL_LEFS   = $(TILE_LEF) $(SRAM_LEF)
 export ADDITIONAL_LIBS   = $(TILE_ABSTRACT)/lku_tile_ss.lib $(SRAM_LIB)
-export GDS_ALLOW_EMPTY   = fake.*
+# The tile's cell stays empty in the top's GDS: sign-off merges the tile's own
+# GDS (its [[macro]] entry), and the hand-off views carry both files.
+export GDS_ALLOW_EMPTY   = fake.*|lku_tile
 
 # ------------------------------------------------------------
 # Libraries and corners
@@ -109,9 +111,8 @@ export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_AS
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/global_route.tcl
 # A few overflowed cells at the spine's mouths are left to the detailed router
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair after global routing put a buffer on a net that the router had
-# sent over a tile, where no row can take it (DPL-0036, top run 11), so the
-# top goes to detailed routing with the repair of the clock tree stage.
+# The top's global route is a stage of its own (global_route_stage.tcl) that
+# repairs on the global routes itself; the stock stage's repair stays off.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS     = 1
 # The static drop is judged at sign-off from the bumps, not from the flow's

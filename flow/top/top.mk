@@ -74,7 +74,7 @@ top-final: top-route
 	mkdir -p $(TOP_FINAL)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(TOP_RESULTS) ECO_SDC=$(TOP_ROOT)/constraints/lku.sdc \
-	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 \
+	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=0 \
 	  ECO_SWAP_ROUNDS=5 ECO_SWAP_PATHS=50
 	$(TOP_ECO) do-6_report
 	$(TOP_ECO) do-gds
