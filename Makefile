@@ -16,7 +16,7 @@ TILE_DB_GP   = build/tile_ci/results/asap7/lku_tile/base/3_3_place_gp.odb
 TILE_DB_PL   = build/tile/results/asap7/lku_tile/base/3_place.odb
 TOP_DB_PL    = build/top/results/asap7/lku/base/3_place.odb
 
-.PHONY: ci test model-test unit-test function mutants views tile-views top-views signoff \
+.PHONY: ci test model-test unit-test function mutants views tile-views top-views signoff pictures \
         floorplan-check-tile floorplan-check-top floorplan-check-bad-inputs floorplan-check-bad-inputs-tile \
         floorplan-check-tile-routed floorplan-check-top-routed \
         place signoff-early
@@ -70,6 +70,22 @@ top-views:
 	$(call write_views,lku,$(TOP_ECO),constraints/lku.sdc,$(TOP_FINAL))
 
 views: tile-views top-views
+
+# ------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------
+# The pictures in runs/ are generated: the routed tile and the routed top
+# (tiles as their abstracts), from each level's final DEF.
+KLAYOUT        ?= klayout
+PICTURE_LEF     = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_CELLS   = $(PICTURE_LEF)/asap7_tech_1x_201209.lef,$(PICTURE_LEF)/asap7sc7p5t_28_R_1x_220121a.lef,$(PICTURE_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(PICTURE_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+pictures:
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def=$(TILE_FINAL)/6_final.def \
+	  -rd lef=$(PICTURE_CELLS) -rd out=runs/tile_route.png
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def=$(TOP_FINAL)/6_final.def \
+	  -rd lef=$(PICTURE_CELLS),$(TILE_ABSTRACT)/lku_tile.lef,$(PICTURE_LEF)/fakeregfile_128x64.lef \
+	  -rd out=runs/top_route.png -rd width=1200
 
 # ------------------------------------------------------------
 # Full sign-off from a clean checkout

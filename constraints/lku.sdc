@@ -54,7 +54,11 @@ set_input_delay {*}$core_edge 0 [get_ports {scan_en test_mode}]
 # could not meet one period (-245 ps into u_tile_6/scan_en, top run 12) and
 # took every setup repair round. Their wires are bounded by half a shift
 # period instead.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_en test_mode}]
+# The mode constraints, which hold both constant, set scan_controls_held
+# before they read this file, and then no path is left for the bound.
+if { ![info exists scan_controls_held] } {
+  set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_en test_mode}]
+}
 set_input_delay {*}$core_edge -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 100 [get_ports {scan_out[*]}]

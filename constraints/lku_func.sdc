@@ -9,4 +9,5 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+set scan_controls_held 1
 source [file join [file dirname [info script]] lku.sdc]

@@ -55,6 +55,31 @@ input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.40]
 
 # ------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[126]", "m_axis_tdata[127]"]
+reason = "bits [127:124] of an output beat give its kind, and the kinds are 0x1 to 0x3 (interface definition, Output beats), so the top two bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tlast"]
+reason = "every input beat is one packet and s_axis_tlast is not used; any value is accepted (interface definition, Ports)"
+
+# ------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------
+# rst_n is asynchronous to clk (specification, reset); lku_reset_sync clears
+# both of its flops at once on assertion and releases through two stages.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.reset_sync_n", "u_reset_sync.stage_n"]
+modes  = ["func"]
+reason = "asynchronous reset input into the two-stage reset synchronizer lku_reset_sync, asserted at once and released in step with clk"
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 [[macro]]

@@ -28,8 +28,10 @@ SRAM_LIB                 = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export TILE_LEF          = $(TILE_ABSTRACT)/lku_tile.lef
 export ADDITIONAL_LEFS   = $(TILE_LEF) $(SRAM_LEF)
 export ADDITIONAL_LIBS   = $(TILE_ABSTRACT)/lku_tile_ss.lib $(SRAM_LIB)
-# The tile's cell stays empty in the top's GDS: sign-off merges the tile's own
-# GDS (its [[macro]] entry), and the hand-off views carry both files.
+# The flow writes the top's GDS with the tile's cell empty, and
+# merge_tile_gds.py then draws it from the tile's own final GDS (top-final):
+# the stock merge added the tile's copies of the standard cells and its via
+# cells to the top's cells of the same names (top run 12).
 export GDS_ALLOW_EMPTY   = fake.*|lku_tile
 
 # ------------------------------------------------------------
@@ -115,6 +117,12 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 # repairs on the global routes itself; the stock stage's repair stays off.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS     = 1
+# The detailed route fell from 24,906 violations after its first pass to 97
+# after its thirteenth, and then held at about 96 for each further pass of
+# about five minutes (top run 12): shorts on M3 between signal wires and the
+# grid's M2-to-M7 via stacks at the spine's west end. It stops after ten
+# passes, and what is left is reported as sign-off's routing and drc items.
+export DETAILED_ROUTE_END_ITERATION = 10
 # The static drop is judged at sign-off from the bumps, not from the flow's
 # own estimate, which feeds every strap of the top layer.
 export PWR_NETS_VOLTAGES       =

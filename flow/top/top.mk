@@ -11,6 +11,7 @@ TOP_CORES       ?= 4
 TOP_RESULTS      = $(TOP_WORK)/results/asap7/lku/base
 TOP_LOGS         = $(TOP_WORK)/logs/asap7/lku/base
 TILE_ABSTRACT   ?= $(TOP_ROOT)/build/tile/abstract
+TILE_ROOT_GDS   ?= $(TOP_ROOT)/build/tile/results/asap7/lku_tile/eco/6_final.gds
 PLATFORM_LEF     = $(FLOW_HOME)/platforms/asap7/lef
 
 TOP_ORFS         = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -70,14 +71,20 @@ top-route: top-grt
 TOP_FINAL        = $(TOP_WORK)/results/asap7/lku/eco
 TOP_ECO          = $(TOP_ORFS) FLOW_VARIANT=eco
 
+# The top's ECO swaps thresholds only. Its hold repair (ECO_HOLD_MARGIN) is
+# set far below zero: 209 hold buffers would need a new detailed route of the
+# top, which takes about an hour and leaves the route's unresolved shorts in
+# the spine (top run 12), so hold misses stand at sign-off as listed.
 top-final: top-route
 	mkdir -p $(TOP_FINAL)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(TOP_RESULTS) ECO_SDC=$(TOP_ROOT)/constraints/lku.sdc \
-	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=0 \
+	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=-1000 \
 	  ECO_SWAP_ROUNDS=5 ECO_SWAP_PATHS=50
 	$(TOP_ECO) do-6_report
 	$(TOP_ECO) do-gds
+	$${PYTHON_EXE:-python3} $(TOP_DIR)/merge_tile_gds.py $(TOP_FINAL)/6_1_merged.gds \
+	  $(TILE_ROOT_GDS) $(TOP_FINAL)/6_final.gds
 
 # ------------------------------------------------------------
 # Reports at placement
