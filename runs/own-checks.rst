@@ -94,3 +94,56 @@ Both ran on a fresh clone with an empty HOME::
 
 The commits after 944e585 change only the README, ``runs/`` and
 ``signoff/pending``; ``signoff --only lock`` passes at both levels on them.
+
+Second pass: both levels routed
+-------------------------------
+
+The checks ran again on tile run 6 after its ECO and top run 12 after its
+ECO (the flows of commit d2e7e26 and the corrections recorded with them).
+
+``make reset-x``, now on the RTL with ``term_flag`` reset::
+
+    reset-x: PASS tile PASS (1405 cycles known); top PASS (1419 cycles known); tile netlist PASS (1405 cycles known)
+
+``make scan-shift`` on both final netlists::
+
+    icarus RESULT tile PASS chains 40 compared 14254 mismatches 0 unknown 0 bits_per_chain 356
+    scan-shift: PASS tile 40 chains (longest 284), top 341 chains (longest 289, own 21 longest 289); Verilator from 2 random start states, tile four-state in Icarus
+
+``make slvt-share`` on both final databases::
+
+    slvt-share: tile 23.2% (17029 of 73251), top 5.3% (1898 of 35769), at most 35% PASS
+
+``make floorplan-check-tile-routed`` passed 16 of 16 rules, and
+``make floorplan-check-top-routed``, the first run on a routed top, 22 of
+22: eight tiles in their columns and orientations, the spine at 11.88 um and
+the channels at 10.512 um (at most 12), the SRAM in the head with its pins
+west, 262 stream ports on the west edge, 640 tile scan ports beside their
+own tiles, 21 top chains of at most 289 flops over all 5,777 scan flops,
+no chain ending on the synchronizer's first stage, 640 tile scan links, and
+signal wires on M7 at most.
+
+``make flat-timing`` and ``make clock-window`` in functional mode
+(``TIMING_MODES=func``: the two shift sessions were not run in this pass)
+on the sign-off outputs of tile run 6 and top run 12::
+
+    flat timing: setup WNS -141.3 ps (func SS), 208 failing endpoints, hold WNS -24.6 ps (func FF), 196 failing endpoints: FAIL
+    clock window: func SS insertion 878.8 window 212.4 ps; func FF insertion 582.1 window 170.2 ps (limits 600 ps insertion, 100 ps window): FAIL
+
+The worst setup paths are the top's dealer credit paths that the top's own
+sign-off also reports. The worst hold paths are inside the top as well: the
+collector's grant pointer into its grant register (-24.6 ps), the stream
+inputs into the decoder and scan hops. The window spans from the
+dealer's credit registers (411.9 ps at FF) to ``u_spine_3.reset_n`` (582.1
+ps at FF). The sessions took about 13 minutes each at 4 threads and 10 GB.
+
+``make power-check`` on both levels' sign-off and idle runs::
+
+    PASS idle_share 9.92% at most 14% (29.07 of 293.1 mW)
+    PASS drop_tile/VDD 0.417% at most 1.5% (0.323% at the workload x 1.2925)
+    FAIL drop_top/VDD 3.739% at most 1.5% (2.9% at the workload x 1.2892)
+    FAIL drop/VDD 4.156% at most 3% (tile 0.417% + top 3.739%)
+    power-check: peak 305.5 mW, idle 9.9% of the workload's standard cells (at most 14%), drop at 1.25 x peak VDD 4.16%, VSS 4.24% (at most 3%) FAIL
+
+The top's drop at the SRAM, scaled to 1.25 times the peak, is the whole
+miss.

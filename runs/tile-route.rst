@@ -217,3 +217,36 @@ a block (closing notes of the sign-off command)::
 
     [INFO RSZ-0046] Found 169 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 172 hold buffers.
+
+The ECO's detailed route took 81 minutes at 4 threads beside the top's
+detailed route at 10 threads (peak 26.1 GB), and ended clean::
+
+    [INFO FLW-0982] 172 cells new, resized or moved; their nets are routed again.
+    [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run signoff/lku_tile.toml --record`` on the ECO's database (its
+figures are the tile's rows of ``runs/signoff.csv``)::
+
+    SIGNOFF PASS lku_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+==========================  ===================  ===================
+Figure                      Run 6 before the ECO Run 6 after the ECO
+==========================  ===================  ===================
+Setup slack, func, SS       +27.0 ps             +25.4 ps
+Hold slack, FF              -3.1 ps (1 endpoint) +5.4 ps
+Clock latency (mean), SS    n/a                  307.2 ps
+Clock skew                  n/a                  47.4 ps
+Clock-pin slew at TT        n/a                  29.2 ps
+Power at the workload       34.47 mW             34.49 mW
+Static drop                 n/a                  0.32% (2.26 mV)
+Placed cells                n/a                  73,251
+Wire length                 468,390 um           468,871 um
+DRC and router markers      0                    0
+Mutants, all and control    n/a                  93.3%, 95.0%
+==========================  ===================  ===================
+
+The power run of the bench's idle window (``-D power_run=test=idle``, 130 to
+2,130 ns) read 2.88 mW, 8.4% of the workload's. ``make tile-views`` wrote the
+views from this database; its Liberty gives clock tree paths of 245.4 to
+313.3 ps at SS (run 5: 255.7 to 321.5 ps), and its LEF has the same size and
+the same 343 pins as run 5's, which the top's layout used.

@@ -261,8 +261,102 @@ and ended at::
     tns max -1383.83
     Total          4856588        787444           16.21%             2 /  0 / 16
 
-A trial that spread the stream ports over four times the edge length and
+Top run 13, a trial that spread the stream ports over four times the edge length and
 moved port buffers beside their ports was stopped after placement: the
 count of nets across the head's east edge did not fall (499 against 444),
 because the stream port buffers already sat in the head. The change was
 not kept.
+
+Run 12: detailed route, ECO and GDS
+-----------------------------------
+
+The detailed route started at 8 threads beside the tile's ECO route. Its
+first pass ended with 24,906 violations (20 minutes), and the later passes
+fell to 569 (pass 5), 195 (pass 9) and 97 (pass 13), after which each pass
+of about five minutes removed one or none. The run was stopped at pass 14
+and run again with ``DETAILED_ROUTE_END_ITERATION = 10`` (48 minutes at 10
+threads), which left 122 violations::
+
+    81  Short            M3  signal wire against VDD or VSS, spine
+    10  Metal Spacing    M3  signal wire against VDD or VSS, spine
+     8  Short, spacing   M3  signal wire against VDD or VSS, head and elsewhere
+    23  end-of-line, spacing, shorts and rechecks between signal wires, M2 to M4, most in the spine
+
+All but a few lie in the spine's west 60 um (x 40 to 100 um), where the
+global route had its overflow: signal wires on M3 that the router could not
+keep off the grid's M2-to-M7 via stacks over the rails.
+
+The ECO on the routed database found 253 hold endpoints in the flow's view
+and stopped before routing them (209 buffers would have needed another
+detailed route of the top of about an hour, which leaves the same shorts);
+the top's ECO now swaps thresholds only::
+
+    worst slack max -141.34
+    [INFO FLW-0984] Swapped 208 cells to a faster threshold flavour.
+    [INFO FLW-0983] No new cells: the routing stands; only threshold flavours changed.
+
+The first sign-off of this database stopped on its GDS::
+
+    fail gds/cells: 1 cells differ between the GDS and the database: lku_tile is not drawn as in its library
+
+The stock merge reads the tile's GDS into the layout that already holds the
+top's standard cells and via cells, and cells of the same name are merged:
+inside ``lku_tile`` every standard cell's shapes were doubled (M1 177,182 ->
+354,364) and the tile's via cells were mixed with the top's. The top's GDS
+is now written with the tile's cell empty, and ``flow/top/merge_tile_gds.py``
+draws it from the tile's GDS: standard cells keep the top's (the same
+platform cells), the tile's other cells of a shared name are renamed, and
+the script stops unless every layer of the tile's cell holds as many shapes
+as the tile's own GDS. Its first version copied shapes without instances and
+stopped on that check (M1 177,182 -> 954); the second wrote::
+
+    merge_tile_gds: lku_tile drawn from build/tile/results/asap7/lku_tile/eco/6_final.gds: 173 standard cells shared, 7 cells renamed, 209 cells added, 22004669 shapes as in the tile's GDS
+
+Run 12: sign-off
+----------------
+
+``signoff run signoff/lku.toml --record`` on the ECO's database, with tile
+run 6's views and GDS (54 minutes at 8 jobs; its drc check ended at 3,216 s)::
+
+    SIGNOFF FAIL lku (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical
+
+It passed the lock, structure (with the interface's two constant output
+bits and unread ``s_axis_tlast`` listed), equivalence, the rtl comparison,
+crossings (with the reset synchronizer listed), bench, gate-level
+simulation, coverage (99.7% of lines, 99.4% of branches), mutants (93.3%,
+control 90.0%), power, the grid, levels (tile run 6's sign-off passed on the
+same GDS and RTL) and the row-rate goal (5.92). The figures are the top's
+rows of ``runs/signoff.csv``:
+
+==========================  ==========================================
+Figure                      Top run 12 after the ECO
+==========================  ==========================================
+Setup slack, func, SS       -141.3 ps (76 endpoints), dealer credits
+Hold slack, FF              -31.1 ps (240 endpoints)
+Clock latency (mean), SS    699.0 ps; skew 200.3 ps
+Port skew, SS               72.5 ps (114 of 559 port registers over 50)
+Clock-pin slew at TT        98.3 ps (21 pins over 60)
+Slew at SS                  112 pins over 320 ps, worst 612.5 ps
+Power at the workload       299.05 mW (8 tiles at 34.49 mW each)
+Static drop                 VDD 2.90%, VSS 2.97% (20.8 mV), at the SRAM
+Placed cells                35,769 (26,836 logic), 4,858.7 um2
+Wire length                 456,010 um
+Router markers              120; DRC 2 (M4.S.2) on 415 of 2,072 windows
+LVS by trace                4 shorts
+==========================  ==========================================
+
+The worst setup paths are the dealer's credit counters of tile 0, whose
+logic reaches the spine through nets routed round the tiles (run 12's global
+route above). The hold misses are the stream inputs into the decoder and
+scan hops, which the ECO found in the flow's view (253 endpoints) but did
+not mend. The slews are on the same detoured nets and on the collector's
+scan enable. The clock misses come from the top's register tree: the
+decoder's skid registers are clocked 72 ps after the mean arrival that the
+port budgets count from. The drop is local to the SRAM, whose 3 mW reaches
+it through the M5 and M6 straps of its macro grid. The check reports the
+worst point of each net; the drop elsewhere on the die was not read out.
+
+The power run of the idle window (``-D power_run=test=idle``) read 285.01 mW
+at the top, of which the tiles' 8 x 34.49 mW are their workload run's, by
+the sign-off's rule for hardened blocks; ``make power-check`` replaces them
+with the tile's own idle run.

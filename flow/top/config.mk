@@ -44,6 +44,7 @@ export CORNER            = WC
 export CORNERS           = ss ff
 export SS_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/lku_tile_ss.lib $(SRAM_LIB)
 export FF_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/lku_tile_ff.lib $(SRAM_LIB)
+export TT_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/lku_tile_tt.lib $(SRAM_LIB)
 
 # The platform assigns DONT_USE_CELLS after this file is read. DFFHQx4 has
 # no scan twin.

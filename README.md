@@ -11,86 +11,94 @@ multipliers each) in two mirrored rows about a central spine, and a top level
 (`lku`) with the stream interfaces, the multiplicity histogram in one SRAM and
 the in-order collector in the west head.
 
-![Placed top level: eight tiles, the spine and the west head](runs/top_place.png)
+![Routed top level: eight tiles (as their abstracts), the spine, the channels and the west head](runs/top_route.png)
 
-The design is **not signed off**. The RTL is frozen
-([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). The tile has been taken through
-its clock tree, routing, a scripted ECO and GDS, and its full sign-off has run.
-The top has its clock trees and a global route, but its detailed routing did
-not finish in this pass, so it has no GDS and no full sign-off yet.
+The design is **not signed off**. The tile is: `signoff run
+signoff/lku_tile.toml` says SIGNOFF PASS on its routed database after its
+ECO (tile run 6). The top is routed, has its ECO and GDS, and its full
+sign-off has run, but it fails on setup and hold, slews, the clock's port
+skew and slew, 122 router violations with 4 shorts that LVS finds, and the
+static drop at the SRAM (top run 12). The RTL is frozen, with two changes
+after freeze that reports called for ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
 ## Targets and results
 
 The following table compares each target with the latest measured figure and
-names the run and the commit that produced it. The RTL of every layout run is
-that of commit 3012567 (frozen), and a layout's commit is that of the flow
-scripts that built it. The runs are described in [runs/](runs/README.md). "Tile sign-off" is `signoff run
-signoff/lku_tile.toml` on tile run 5 after its ECO (recorded in
-`runs/signoff.csv`), and "before the ECO" the same on its routed database
-without the ECO.
+names the run and the commit that produced it. The RTL of tile run 6 and
+top run 12 is that of commit d2e7e26. Tile run 6 was built by the flows of
+d2e7e26; top run 12 by those of d2e7e26 through global route (with the
+constraints before the flow's bound on ``scan_en``) and of 3468327 from its
+detailed route on, and its sign-off configuration is that of 3468327. The runs are described in
+[runs/](runs/README.md). "Tile sign-off" is `signoff run
+signoff/lku_tile.toml --record` on tile run 6 after its ECO, and "top
+sign-off" `signoff run signoff/lku.toml --record` on top run 12 after its
+ECO; both are recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, tile sign-off | 8296f30 (bench), d4f1c77 (sign-off) |
-| Bench, both levels | every run passes | 12 of 12 runs pass, and on the tile's final netlist | tile sign-off (bench, gatesim) | 8296f30, d4f1c77 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 29 and 19 (96.7%, 95.0%), top 27 and 18 | tile sign-off; `signoff --only mutants` (top) | 8296f30, d4f1c77 |
-| Coverage, lines and branches | 90% each | tile 99.3% and 98.6%, top 99.7% and 99.4% | tile sign-off; `signoff --only coverage` (top) | cbf2394, d4f1c77 |
-| Setup, SS, tile | no violation | +4.9 ps (-0.9 ps before the ECO); 80 nets lacked parasitics, see Status | tile sign-off | d4f1c77 |
-| Hold, FF, tile | no violation | +4.3 ps (+5.0 ps before the ECO) | tile sign-off | d4f1c77 |
-| Setup and hold, top | no violation | not routed; -1,904 ps and -576 ps estimated at global route | top run 11 | d4f1c77 |
-| Flat timing through the hierarchy | no violation | not run on sign-off outputs; development run (top at its clock tree stage, estimated wires): setup -68.9 ps at SS, hold -8.5 ps at FF | `make flat-timing` on development views | d4f1c77 |
-| Clock insertion delay | at most 600 ps at SS | tile alone 317 ps mean arrival; flat about 716 ps to the tiles' flops and up to 839 ps to the top's registers (flow estimate) | tile sign-off; top run 11 | d4f1c77 |
-| Clock arrival window, flat | at most 100 ps | development run: 198.0 ps at SS, 157.0 ps at FF (insertion 840.7 ps at SS); tile alone 44.5 ps skew | `make clock-window` on development views; tile sign-off | d4f1c77 |
-| Clock-pin slew at typical | at most 60 ps | tile 27.3 ps | tile sign-off | d4f1c77 |
-| SLVT share of cells | at most 35% at each level | tile 23.2% (routed, before the ECO), top 4.7% (after the clock tree) | `make slvt-share` on tile run 5 6_final and top run 11 4_cts | d4f1c77 |
-| Scan chain length | at most 300 flops | tile 284 (40 chains), top 276 (21 chains) | tile run 5, top run 10 | d4f1c77 |
-| Scan shift through every chain | every chain shifts | tile 40 chains pass on its routed netlist after the ECO; top 341 chains pass with the top's placed netlist and the routed tile | `make scan-shift` | 8cf1de5 |
-| No control output unknown after reset | none | tile `term_flag` unknown for 999 of 1,405 cycles; top passes | `make reset-x` | d4f1c77 |
-| Static IR drop, tile at the workload | at most 1.0% | 0.28% (1.97 mV) before the ECO; no figure after it | tile sign-off | d4f1c77 |
-| Static IR drop per rail at 1.25 x peak | at most 3% | not run (top not routed) | | n/a |
-| Tile power at the workload | estimate 40 mW in the grid design | 34.4 mW before the ECO; no figure after it | tile sign-off | d4f1c77 |
-| Idle standard-cell power | at most 14% of the workload's | not run (needs both levels) | | n/a |
-| DRC, LVS by trace and routing, tile | clean | 0 violations, 0 router markers | tile sign-off | d4f1c77 |
-| Equivalence with the synthesized netlist, tile | every point | 5 of 5 items | tile sign-off | d4f1c77 |
-| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | tile written by `make tile-views` (clock tree paths 256 to 321 ps at SS, 153 to 195 ps at FF); top not routed | `make tile-views` | 8cf1de5 |
-| Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,274 logic cells, 72,428 placed, 10,878 um2 at 51.0% | tile sign-off | d4f1c77 |
+| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both sign-offs | 8296f30 (bench), d2e7e26 (tile), 3468327 (top) |
+| Bench, both levels | every run passes | 12 of 12 runs pass, on the RTL and on both final netlists | both sign-offs (bench, gatesim) | d2e7e26 (tile), 3468327 (top) |
+| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 95.0% (19 of 20), top 93.3% and 90.0%; survivors listed under Status | both sign-offs | d2e7e26 (tile), 3468327 (top) |
+| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | both sign-offs | d2e7e26 (tile), 3468327 (top) |
+| Setup, SS, tile | no violation | +25.4 ps | tile sign-off | d2e7e26 |
+| Hold, FF, tile | no violation | +5.4 ps (-3.1 ps before the ECO's 172 hold buffers) | tile sign-off | d2e7e26 |
+| Setup and hold, top | no violation | setup -141.3 ps at SS (76 endpoints), hold -31.1 ps at FF (240 endpoints) | top sign-off | 3468327 |
+| Flat timing through the hierarchy | no violation | setup -141.3 ps at SS (208 endpoints), hold -24.6 ps at FF (196 endpoints); shift mode not run | `make flat-timing` (func mode) on both sign-off outputs | 3468327 |
+| Clock insertion delay | at most 600 ps at SS | tile alone 307.2 ps mean arrival; flat 878.8 ps at SS, 582.1 ps at FF | tile sign-off; `make clock-window` | 3468327 |
+| Clock arrival window, flat | at most 100 ps | 212.4 ps at SS, 170.2 ps at FF; tile alone 47.4 ps skew | `make clock-window`; tile sign-off | 3468327 |
+| Clock-pin slew at typical | at most 60 ps | tile 29.2 ps; top 98.3 ps at ``u_spine_3.reset_n`` (21 of 5,779 pins over) | both sign-offs | d2e7e26 (tile), 3468327 (top) |
+| SLVT share of cells | at most 35% at each level | tile 23.2%, top 5.3% (final databases) | `make slvt-share` | d2e7e26 (tile), 3468327 (top) |
+| Scan chain length | at most 300 flops | tile 284 (40 chains), top 289 (21 chains) | floorplan and scan rules on both routed databases | d2e7e26 (tile), 3468327 (top) |
+| Scan shift through every chain | every chain shifts | tile 40 and top 341 chains shift on the final netlists | `make scan-shift` | d2e7e26 (tile), 3468327 (top) |
+| No control output unknown after reset | none | none: tile (RTL and final netlist) and top pass | `make reset-x` | d2e7e26 (tile), 3468327 (top) |
+| Static IR drop, tile at the workload | at most 1.0% | 0.32% (2.26 mV) | tile sign-off | d2e7e26 |
+| Static IR drop, top at the workload | at most 1.0% | VDD 2.90% (20.3 mV), VSS 2.97%, both at the SRAM | top sign-off | 3468327 |
+| Static IR drop per rail at 1.25 x peak | at most 3% | VDD 4.16%, VSS 4.24% (tile 0.42%, top 3.74% and 3.83% at a peak of 1.29 x the workload) | `make power-check` | 3468327 |
+| Tile power at the workload | estimate 40 mW in the grid design | 34.49 mW; idle run 2.88 mW | tile sign-off and its idle run | d2e7e26 |
+| Idle standard-cell power | at most 14% of the workload's | 9.9% (29.07 of 293.1 mW); peak 305.5 mW with the SRAM | `make power-check` | 3468327 |
+| DRC, LVS by trace and routing, tile | clean | 0 violations, 0 router markers, LVS by trace passes | tile sign-off | d2e7e26 |
+| DRC, LVS by trace and routing, top | clean | 120 router markers, 2 DRC markers (M4.S.2) on 415 of 2,072 windows, 4 shorts by trace | top sign-off | 3468327 |
+| Equivalence with the synthesized netlist | every point | tile 5 of 5, top 6 of 6 items | both sign-offs | d2e7e26 (tile), 3468327 (top) |
+| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | tile written by `make tile-views` (clock tree paths 245.4 to 313.3 ps at SS); top not written | `make tile-views` | d2e7e26 |
+| Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 73,251 placed, 10,938 um2 at 51.3% | tile sign-off | d2e7e26 |
 
 ## Status
 
 Closed: the specification and interface definition, the review table, the
-reference model, the frozen RTL of both levels, the self-checking bench,
-constraints by mode for both levels, synthesis with scan flops and root clock
-gates, floorplans and power grids designed from the data flow and the bump
-array, placement of both levels, the tile's clock tree, routing, ECO and GDS,
-and the top's clock trees as the specification designs them. The project's
-own checks are written and each was seen to fail on a bad input.
+reference model, the RTL of both levels with its two changes after freeze,
+the self-checking bench, constraints by mode for both levels, synthesis
+with scan flops and root clock gates, floorplans and power grids designed
+from the data flow and the bump array, the tile through routing, ECO, GDS,
+hand-off views and a passing sign-off, the top through placement, clock
+trees, routing, ECO and GDS, and the four-state reset, scan shift, SLVT
+share and floorplan and scan rules on both routed levels. The project's own
+checks are written and each was seen to fail on a bad input.
 
 Open (each miss has its row and figure in `signoff/pending`):
 
-- The top's detailed routing, GDS, hand-off views and full sign-off. The
-  spine runs out of capacity for a few long top nets (the last scan chains'
-  port nets among them), which the router sends over tiles
-  ([runs/top-place.rst](runs/top-place.rst), run 11).
-- Clock insertion delay: about 716 ps to the tiles' flops at SS and 840.7 ps
-  to the latest top register (development run), against 600 ps, from a
-  420 ps trunk and the tile's own 256 to 321 ps tree.
-- The tile's `term_flag` is unknown after reset until the first term. The
-  flop is on the output storage branch and has no reset. The fix is an RTL
-  change after freeze, whose reason is this failing check.
-- The flat timing, the flat clock window, the peak and idle power and the
-  drop at 1.25 times the peak need the routed top. The flat scripts ran on
-  development views (the top at its clock tree stage) and fail there; the
-  power script ran only on hand-written report files.
-- `make signoff` has not been run end to end from a clean checkout: its
-  stages ran one by one in this pass, and its run time and verdicts are not
-  recorded yet.
-- The tile's sign-off after its ECO failed on four checks: `rtl` (93
-  registers, from a register that synthesis removed), `parasitics` (80 nets
-  that the ECO left partly routed), and `power` and `ir`, which stop on the
-  ECO buffers' bracketed names. The ECO script is corrected for the partly
-  routed nets and the names (commit 944e585), but the corrected ECO has not
-  run to completion; see [runs/tile-route.rst](runs/tile-route.rst). `rtl`
-  and the reset check call for the first RTL changes after freeze.
+- Top routing: the detailed route stops at 122 violations, 99 of them M3
+  wires against the grid's via stacks in the spine's west 60 um, where 444
+  nets cross the head's edge against the 280 that the plan allowed for
+  ([runs/top-place.rst](runs/top-place.rst), run 12). LVS by trace finds 4
+  shorts there. The cause is the load on the spine's west mouth, not yet
+  removed.
+- Top timing: setup misses on the dealer's credit paths through nets that
+  the router sent round the tiles, and hold misses on the stream inputs and
+  scan hops at FF; the ECO's hold buffers would need another detailed route
+  of the top, which was not made. Slews over 320 ps on 112 pins, the clock's
+  port skew (72.5 ps against 50 ps) and clock-pin slew at 21 pins.
+- The top's static drop reaches 2.9% at the SRAM against 1.0%: the SRAM's
+  grid (M5 and M6 straps over it, joined to M7) carries its 3 mW poorly.
+- Clock insertion delay and the flat arrival window, from a 420 ps trunk and
+  the tile's own 245 to 313 ps tree (see the table).
+- The top's hand-off views are written from a layout that fails sign-off.
+- `make signoff` has not been run end to end from a clean checkout; its
+  stages ran one by one, and its run time is not recorded.
+- Mutants that survive the bench, with no better test yet: the output
+  storage gate's test enable stuck at 0, ``term_data[114]`` stuck at 1 in
+  the tile's output buffer, the datapath's ``phase_hold`` stuck at 0 (tile);
+  a tile's output gate enable stuck at 1, ``work`` and ``stage_valid``
+  stuck at 1 and ``challenge_next`` stuck at 1 in a tile's sequencer (top).
 - The tile is about three times its 25,000-cell estimate. MULTIPLIERS stays
   at 3, although two multipliers would come nearer the estimate; the reason is
   in [runs/trial-synthesis.rst](runs/trial-synthesis.rst).
@@ -136,6 +144,10 @@ The hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and
 SDC) of both levels go to `build/views/`:
 
     make views
+
+The layout pictures in `runs/` are generated from both levels' final DEFs:
+
+    make pictures
 
 ## Layout of the repository
 

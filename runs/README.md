@@ -29,6 +29,12 @@ records give the report lines, the cause and the fix.
 | top run 11, first tree | top, tile pins on the macro tree | clock tree | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top run 11, global route attempts | top, stock stage | global route, stopped (retry rounds, DPL-0036, GRT-0116) | n/a | n/a | n/a | about 60 to 845 | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top run 11 | top, tile run 5 views from global route, d4f1c77 | detailed route stopped at 30% | -1,904 (estimate at global route) | n/a | -576 (estimate) | 845 | 7,130 (first pass, 30%) | n/a | n/a | [top-place](top-place.rst) |
+| top run 12, global route variants | top, clock tree database of run 12 | global route | -846.6 (stock), -603.9 (resistance-aware) | -103,650, -52,509 | -24.7, -3.6 | 34, 16 | n/a | n/a | n/a | [top-place](top-place.rst) |
+| top run 13, stream ports spread | top, trial | 3_place, stopped | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [top-place](top-place.rst) |
+| tile run 6 | tile, RTL and flow d2e7e26 | 6_final, GDS | +27.0 (sign-off) | 0 | -3.1 (sign-off) | 0 | 0 | n/a | 10,925 | [tile-route](tile-route.rst) |
+| tile run 6 ECO | tile, d2e7e26 | ECO with 172 hold buffers, GDS, SIGNOFF PASS | +25.4 (sign-off) | 0 | +5.4 (sign-off) | n/a | 0 | 73,251 | 10,938 | [tile-route](tile-route.rst) |
+| top run 12, first detailed route | top, d2e7e26 | detailed route stopped at pass 14 | n/a | n/a | n/a | 16 | 96 (router) | n/a | n/a | [top-place](top-place.rst) |
+| top run 12 | top, RTL d2e7e26, flows d2e7e26 and 3468327 | 6_final, ECO (threshold swaps), GDS | -141.3 (sign-off) | -3,027 | -31.1 (sign-off) | 16 | 120 router, 2 DRC | 35,769 | 4,859 | [top-place](top-place.rst) |
 Hold figures of runs before tile run 5 are before the clock tree and hold
 repair. Tile run 5's figures are sign-off's, on its routed database before
 the ECO, and the ECO row's are sign-off's on the ECO database. The first
@@ -56,3 +62,12 @@ layout; their figures are in [function](function.rst).
 | flat timing and clock window, development views | d4f1c77 | FAIL: setup -68.9 ps, hold -8.5 ps, insertion 840.7 ps, window 198.0 ps | [own-checks](own-checks.rst) |
 | power check, hand-written reports | d4f1c77 | PASS on the fixtures only; 8 of 8 bad inputs caught | [own-checks](own-checks.rst) |
 | floorplan and scan rules, routed tile | d4f1c77 | PASS, 16 of 16 | [own-checks](own-checks.rst) |
+| tile sign-off, run 6 before the ECO, recorded | d2e7e26 | FAIL: slack (hold -3.1 ps, 1 endpoint); rtl, parasitics, power and ir passed under their pending rows | [tile-route](tile-route.rst) |
+| tile sign-off, run 6 after the ECO, recorded | d2e7e26 | SIGNOFF PASS, 26 passed | [tile-route](tile-route.rst) |
+| top sign-off, run 12, recorded | 3468327 | FAIL: routing, ir, drc, lvs, slack, clocks, electrical; 22 passed | [top-place](top-place.rst) |
+| four-state reset, second pass | d2e7e26 | PASS: tile RTL and final netlist, top | [own-checks](own-checks.rst) |
+| scan shift, second pass | 3468327 | PASS: tile 40 and top 341 chains on the final netlists | [own-checks](own-checks.rst) |
+| SLVT share, second pass | 3468327 | PASS: tile 23.2%, top 5.3% | [own-checks](own-checks.rst) |
+| floorplan and scan rules, both routed | 3468327 | PASS: tile 16 of 16, top 22 of 22 | [own-checks](own-checks.rst) |
+| flat timing and clock window, sign-off outputs, func mode | 3468327 | FAIL: setup -141.3 ps, hold -24.6 ps, insertion 878.8 ps, window 212.4 ps | [own-checks](own-checks.rst) |
+| power check, sign-off outputs | 3468327 | FAIL: drop at 1.25 x peak 4.16% and 4.24%; idle 9.9% and peak 305.5 mW pass | [own-checks](own-checks.rst) |
