@@ -7,7 +7,10 @@ Own checks and CI dry runs
 
 These runs exercised the checks that the project writes for the targets that
 ``signoff`` does not measure, and the landing checks. Each check was also
-run on bad inputs and failed there.
+run on bad inputs and failed there. The constraints set no slew limit on
+clock paths, so the project has no clock slew script of its own: the
+specification's 60 ps clock-pin slew at the typical corner is sign-off's
+``clocks`` check at both levels.
 
 Scan shift
 ----------
@@ -123,11 +126,17 @@ own tiles, 21 top chains of at most 289 flops over all 5,777 scan flops,
 no chain ending on the synchronizer's first stage, 640 tile scan links, and
 signal wires on M7 at most.
 
-``make flat-timing`` and ``make clock-window`` in functional mode
-(``TIMING_MODES=func``: the two shift sessions were not run in this pass)
-on the sign-off outputs of tile run 6 and top run 12::
+``make flat-timing`` and ``make clock-window`` on the netlists and
+parasitics that sign-off wrote for tile run 6 and top run 12 (the top's from
+its first sign-off run of the same database, which stopped at its GDS). The
+functional sessions ran first, then the two shift sessions::
 
-    flat timing: setup WNS -141.3 ps (func SS), 208 failing endpoints, hold WNS -24.6 ps (func FF), 196 failing endpoints: FAIL
+    mode   corner  setup WNS     setup TNS    fail   hold WNS      hold TNS    fail
+    func   SS         -141.3       -4470.4     208        0.0           0.0       0
+    func   FF            0.0           0.0       0      -24.6       -1174.2     196
+    shift  SS            0.0           0.0       0        0.0           0.0       0
+    shift  FF            0.0           0.0       0      -24.6       -1174.2     196
+    flat timing: setup WNS -141.3 ps (func SS), 208 failing endpoints, hold WNS -24.6 ps (func FF), 392 failing endpoints: FAIL
     clock window: func SS insertion 878.8 window 212.4 ps; func FF insertion 582.1 window 170.2 ps (limits 600 ps insertion, 100 ps window): FAIL
 
 The worst setup paths are the top's dealer credit paths that the top's own
@@ -136,6 +145,8 @@ collector's grant pointer into its grant register (-24.6 ps), the stream
 inputs into the decoder and scan hops. The window spans from the
 dealer's credit registers (411.9 ps at FF) to ``u_spine_3.reset_n`` (582.1
 ps at FF). The sessions took about 13 minutes each at 4 threads and 10 GB.
+In shift mode the same functional hold paths appear, as in sign-off's own
+shift mode.
 
 ``make power-check`` on both levels' sign-off and idle runs::
 
@@ -147,3 +158,7 @@ ps at FF). The sessions took about 13 minutes each at 4 threads and 10 GB.
 
 The top's drop at the SRAM, scaled to 1.25 times the peak, is the whole
 miss.
+
+CI dry run on a fresh clone of 93467e3 with an empty HOME::
+
+    ci: 12 passed, 0 failed    20 minutes

@@ -360,3 +360,10 @@ The power run of the idle window (``-D power_run=test=idle``) read 285.01 mW
 at the top, of which the tiles' 8 x 34.49 mW are their workload run's, by
 the sign-off's rule for hardened blocks; ``make power-check`` replaces them
 with the tile's own idle run.
+
+``make top-views`` wrote the top's GDS, LEF, Liberty at SS, FF and TT (each
+in a session of its own), netlist, SPEF and SDC from this database. The
+first attempt stopped at TT, since the top's flow had no typical library
+list; it has one now. The top's Liberty gives its own registers' clock tree
+paths of 594.5 to 811.0 ps at SS, 373.3 to 543.1 ps at FF and 453.3 to 638.9
+ps at TT.

@@ -15,10 +15,11 @@ the in-order collector in the west head.
 
 The design is **not signed off**. The tile is: `signoff run
 signoff/lku_tile.toml` says SIGNOFF PASS on its routed database after its
-ECO (tile run 6). The top is routed, has its ECO and GDS, and its full
-sign-off has run, but it fails on setup and hold, slews, the clock's port
-skew and slew, 122 router violations with 4 shorts that LVS finds, and the
-static drop at the SRAM (top run 12). The RTL is frozen, with two changes
+ECO (tile run 6). The top is routed, has its ECO, GDS and views, and its
+full sign-off has run: 22 checks pass, and it fails on setup and hold,
+slews, the clock's port skew and slew, 120 router markers with 4 shorts
+that LVS finds, 2 DRC markers, and the static drop at the SRAM (top run 12).
+Each miss is a row of `signoff/pending` with its figure. The RTL is frozen, with two changes
 after freeze that reports called for ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
 ## Targets and results
@@ -43,7 +44,7 @@ ECO; both are recorded in `runs/signoff.csv`.
 | Setup, SS, tile | no violation | +25.4 ps | tile sign-off | d2e7e26 |
 | Hold, FF, tile | no violation | +5.4 ps (-3.1 ps before the ECO's 172 hold buffers) | tile sign-off | d2e7e26 |
 | Setup and hold, top | no violation | setup -141.3 ps at SS (76 endpoints), hold -31.1 ps at FF (240 endpoints) | top sign-off | 3468327 |
-| Flat timing through the hierarchy | no violation | setup -141.3 ps at SS (208 endpoints), hold -24.6 ps at FF (196 endpoints); shift mode not run | `make flat-timing` (func mode) on both sign-off outputs | 3468327 |
+| Flat timing through the hierarchy | no violation | setup -141.3 ps at SS in func mode (208 endpoints), hold -24.6 ps at FF in both modes (196 endpoints each); shift mode meets setup | `make flat-timing` on both sign-off outputs | 3468327 |
 | Clock insertion delay | at most 600 ps at SS | tile alone 307.2 ps mean arrival; flat 878.8 ps at SS, 582.1 ps at FF | tile sign-off; `make clock-window` | 3468327 |
 | Clock arrival window, flat | at most 100 ps | 212.4 ps at SS, 170.2 ps at FF; tile alone 47.4 ps skew | `make clock-window`; tile sign-off | 3468327 |
 | Clock-pin slew at typical | at most 60 ps | tile 29.2 ps; top 98.3 ps at ``u_spine_3.reset_n`` (21 of 5,779 pins over) | both sign-offs | d2e7e26 (tile), 3468327 (top) |
@@ -59,7 +60,7 @@ ECO; both are recorded in `runs/signoff.csv`.
 | DRC, LVS by trace and routing, tile | clean | 0 violations, 0 router markers, LVS by trace passes | tile sign-off | d2e7e26 |
 | DRC, LVS by trace and routing, top | clean | 120 router markers, 2 DRC markers (M4.S.2) on 415 of 2,072 windows, 4 shorts by trace | top sign-off | 3468327 |
 | Equivalence with the synthesized netlist | every point | tile 5 of 5, top 6 of 6 items | both sign-offs | d2e7e26 (tile), 3468327 (top) |
-| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | tile written by `make tile-views` (clock tree paths 245.4 to 313.3 ps at SS); top not written | `make tile-views` | d2e7e26 |
+| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | both written: tile (clock tree paths 245.4 to 313.3 ps at SS), top from its failing layout (its own registers' clock paths 594.5 to 811.0 ps at SS) | `make tile-views`, `make top-views` | d2e7e26 (tile), 3468327 (top) |
 | Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 73,251 placed, 10,938 um2 at 51.3% | tile sign-off | d2e7e26 |
 
 ## Status

@@ -69,5 +69,6 @@ layout; their figures are in [function](function.rst).
 | scan shift, second pass | 3468327 | PASS: tile 40 and top 341 chains on the final netlists | [own-checks](own-checks.rst) |
 | SLVT share, second pass | 3468327 | PASS: tile 23.2%, top 5.3% | [own-checks](own-checks.rst) |
 | floorplan and scan rules, both routed | 3468327 | PASS: tile 16 of 16, top 22 of 22 | [own-checks](own-checks.rst) |
-| flat timing and clock window, sign-off outputs, func mode | 3468327 | FAIL: setup -141.3 ps, hold -24.6 ps, insertion 878.8 ps, window 212.4 ps | [own-checks](own-checks.rst) |
+| flat timing and clock window, sign-off outputs | 3468327 | FAIL: setup -141.3 ps (func SS), hold -24.6 ps (func and shift FF), insertion 878.8 ps, window 212.4 ps | [own-checks](own-checks.rst) |
+| CI dry run 5 | 93467e3 | 12 passed, 0 failed, 20 minutes | [own-checks](own-checks.rst) |
 | power check, sign-off outputs | 3468327 | FAIL: drop at 1.25 x peak 4.16% and 4.24%; idle 9.9% and peak 305.5 mW pass | [own-checks](own-checks.rst) |
