@@ -295,7 +295,14 @@ the top's ECO now swaps thresholds only::
     [INFO FLW-0984] Swapped 208 cells to a faster threshold flavour.
     [INFO FLW-0983] No new cells: the routing stands; only threshold flavours changed.
 
-The first sign-off of this database stopped on its GDS::
+The first sign-off runs of this database were stopped once these items
+had failed. ``structure`` found two constant output bits
+(``m_axis_tdata[127:126]``, whose kinds are 0x1 to 0x3) and the unread
+``s_axis_tlast``, both as the interface definition gives them, and
+``crossings`` the unlisted reset synchronizer; they are now listed in
+``signoff/lku.toml`` with those reasons. ``exceptions`` found the flow's new
+bound on ``scan_en`` matching no path under the functional mode's case
+analysis, so the mode constraints now leave it out. The GDS failed as well::
 
     fail gds/cells: 1 cells differ between the GDS and the database: lku_tile is not drawn as in its library
 

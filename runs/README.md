@@ -34,6 +34,7 @@ records give the report lines, the cause and the fix.
 | tile run 6 | tile, RTL and flow d2e7e26 | 6_final, GDS | +27.0 (sign-off) | 0 | -3.1 (sign-off) | 0 | 0 | n/a | 10,925 | [tile-route](tile-route.rst) |
 | tile run 6 ECO | tile, d2e7e26 | ECO with 172 hold buffers, GDS, SIGNOFF PASS | +25.4 (sign-off) | 0 | +5.4 (sign-off) | n/a | 0 | 73,251 | 10,938 | [tile-route](tile-route.rst) |
 | top run 12, first detailed route | top, d2e7e26 | detailed route stopped at pass 14 | n/a | n/a | n/a | 16 | 96 (router) | n/a | n/a | [top-place](top-place.rst) |
+| top run 12, ECO with hold repair | top, ECO of d2e7e26 (hold margin 0) | ECO, stopped before its detailed route | -141.3 (flow view after swaps) | n/a | 253 endpoints in the flow's view, 209 buffers not routed | n/a | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top run 12 | top, RTL d2e7e26, flows d2e7e26 and 3468327 | 6_final, ECO (threshold swaps), GDS | -141.3 (sign-off) | -3,027 | -31.1 (sign-off) | 16 | 120 router, 2 DRC | 35,769 | 4,859 | [top-place](top-place.rst) |
 Hold figures of runs before tile run 5 are before the clock tree and hold
 repair. Tile run 5's figures are sign-off's, on its routed database before
@@ -64,6 +65,8 @@ layout; their figures are in [function](function.rst).
 | floorplan and scan rules, routed tile | d4f1c77 | PASS, 16 of 16 | [own-checks](own-checks.rst) |
 | tile sign-off, run 6 before the ECO, recorded | d2e7e26 | FAIL: slack (hold -3.1 ps, 1 endpoint); rtl, parasitics, power and ir passed under their pending rows | [tile-route](tile-route.rst) |
 | tile sign-off, run 6 after the ECO, recorded | d2e7e26 | SIGNOFF PASS, 26 passed | [tile-route](tile-route.rst) |
+| top sign-off, run 12, first attempts | d2e7e26 configuration | stopped: lvs gds/cells (tile not drawn as in its GDS, with an empty and then a doubled tile cell), structure and crossings unlisted, exceptions on the scan_en bound | [top-place](top-place.rst) |
+| top views, first attempt | 3468327 | FAIL at TT: no typical library list in the top's flow | [top-place](top-place.rst) |
 | top sign-off, run 12, recorded | 3468327 | FAIL: routing, ir, drc, lvs, slack, clocks, electrical; 22 passed | [top-place](top-place.rst) |
 | four-state reset, second pass | d2e7e26 | PASS: tile RTL and final netlist, top | [own-checks](own-checks.rst) |
 | scan shift, second pass | 3468327 | PASS: tile 40 and top 341 chains on the final netlists | [own-checks](own-checks.rst) |
