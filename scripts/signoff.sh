@@ -5,6 +5,13 @@
 # Every check runs even when an earlier one failed, so that one run reports
 # every miss. A level whose layout failed still has its checks run, and
 # they fail on the missing files.
+#
+# Steps that do not depend on each other run side by side, within 15 cores:
+# the tile's sign-off (4 jobs) and idle run (2) beside the top's layout (8
+# threads); the top's sign-off (8 jobs) and idle run (2), once the tile's
+# sign-off has ended, beside the checks that read only the final databases
+# and netlists. The checks that read the
+# sign-off outputs of both levels run last.
 
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -14,10 +21,8 @@ rm -rf "$log"
 mkdir -p "$log"
 start=$(date +%s)
 
-passed=0
-failed=0
-failures=""
-
+# One step: its log in $log/NAME.log, its verdict line printed and kept in
+# $log/NAME.result. A step that does not end with exit 0 fails.
 step() {
     name=$1
     shift
@@ -27,47 +32,88 @@ step() {
     minutes=$(( ($(date +%s) - begin) / 60 ))
     verdict=$(grep -o "SIGNOFF [A-Z]*" "$log/$name.log" | tail -1)
     if [ "$status" -eq 0 ]; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ${minutes} min  $verdict"
+        line="PASS  $name  ${minutes} min  $verdict"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name  ${minutes} min  $verdict (log: $log/$name.log)"
-        tail -5 "$log/$name.log"
+        line="FAIL  $name  ${minutes} min  $verdict (log: $log/$name.log)"
     fi
+    echo "$line" > "$log/$name.result"
+    echo "$line"
+    [ "$status" -eq 0 ] || tail -5 "$log/$name.log"
+    return 0
 }
 
 # ------------------------------------------------------------
-# Layouts and hand-off views
+# The tile's layout and views: the top's flow reads them
 # ------------------------------------------------------------
 step tile_layout   make --no-print-directory tile-final
 step tile_views    make --no-print-directory tile-views
-step top_layout    make --no-print-directory top-final
-step top_views     make --no-print-directory top-views
 
 # ------------------------------------------------------------
-# Sign-off at each level, and the idle power runs
+# The tile's sign-off beside the top's layout
 # ------------------------------------------------------------
-step signoff_tile       signoff run signoff/lku_tile.toml --out build/signoff/lku_tile -j 8
-step signoff_tile_idle  signoff run signoff/lku_tile.toml --only power --out build/signoff/lku_tile_idle -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 8
-step signoff_top        signoff run signoff/lku.toml --out build/signoff/lku -j 8
-step signoff_top_idle   signoff run signoff/lku.toml --only power --out build/signoff/lku_idle -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 8
+(
+    step signoff_tile_idle  signoff run signoff/lku_tile.toml --only power --out build/signoff/lku_tile_idle \
+        -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2 &
+    step signoff_tile       signoff run signoff/lku_tile.toml --out build/signoff/lku_tile -j 4
+    wait
+) &
+tile_signoff=$!
+
+(
+    step top_layout    make --no-print-directory top-final
+    step top_views     make --no-print-directory top-views
+) &
+top_layout=$!
+wait "$top_layout"
+# The top's check 'levels' reads the tile's sign-off.
+wait "$tile_signoff"
 
 # ------------------------------------------------------------
-# The project's own checks
+# The top's sign-off beside the checks of the final databases
+# ------------------------------------------------------------
+(
+    step signoff_top_idle   signoff run signoff/lku.toml --only power --out build/signoff/lku_idle \
+        -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2 &
+    step signoff_top        signoff run signoff/lku.toml --out build/signoff/lku -j 8
+    wait
+) &
+top_signoff=$!
+
+step reset_x            make --no-print-directory reset-x
+step scan_shift         make --no-print-directory scan-shift
+step slvt_share         make --no-print-directory slvt-share
+step floorplan_tile     make --no-print-directory floorplan-check-tile-routed
+step floorplan_top      make --no-print-directory floorplan-check-top-routed
+
+wait "$top_signoff"
+
+# ------------------------------------------------------------
+# The checks that read both levels' sign-off outputs
 # ------------------------------------------------------------
 step flat_timing        make --no-print-directory flat-timing
 step clock_window       make --no-print-directory clock-window
-step slvt_share         make --no-print-directory slvt-share
 step power_check        make --no-print-directory power-check
-step scan_shift         make --no-print-directory scan-shift
-step reset_x            make --no-print-directory reset-x
-step floorplan_tile     make --no-print-directory floorplan-check-tile-routed
-step floorplan_top      make --no-print-directory floorplan-check-top-routed
 
 # ------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------
+expected="tile_layout tile_views signoff_tile signoff_tile_idle reset_x top_layout top_views signoff_top
+          signoff_top_idle scan_shift slvt_share floorplan_tile floorplan_top flat_timing clock_window power_check"
+passed=0
+failed=0
+failures=""
+for name in $expected; do
+    if grep -q '^PASS' "$log/$name.result" 2>/dev/null; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+done
+echo "---"
+for name in $expected; do
+    cat "$log/$name.result" 2>/dev/null || echo "FAIL  $name  no result"
+done
 [ -n "$failures" ] && echo "failed:$failures"
 echo "signoff: $passed passed, $failed failed, $(( ($(date +%s) - start) / 60 )) min"
 [ "$failed" -eq 0 ]

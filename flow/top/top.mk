@@ -7,7 +7,7 @@ TOP_ROOT        := $(abspath $(TOP_DIR)/../..)
 FLOW_HOME       ?= /opt/orfs/flow
 
 TOP_WORK        ?= $(TOP_ROOT)/build/top
-TOP_CORES       ?= 4
+TOP_CORES       ?= 8
 TOP_RESULTS      = $(TOP_WORK)/results/asap7/lku/base
 TOP_LOGS         = $(TOP_WORK)/logs/asap7/lku/base
 TILE_ABSTRACT   ?= $(TOP_ROOT)/build/tile/abstract
