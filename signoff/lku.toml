@@ -1,7 +1,7 @@
 # ============================================================
 # lku.toml  Sign-off configuration of the top level
 # ============================================================
-include = "signoff/lku.limits.toml"
+include = ["signoff/lku.limits.toml", "signoff/lku_bumps.toml"]
 design  = "design.json"
 patience = 4
 

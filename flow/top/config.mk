@@ -79,6 +79,8 @@ export MAX_ROUTING_LAYER       = M7
 # Placement
 # ------------------------------------------------------------
 export PLACE_DENSITY           = 0.65
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/spine_mouth.tcl
+export TOP_MOUTH_LENGTH        = 60
 export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/global_place.tcl
 
 # The top's own chains are the first scan ports; the tiles' chains pass

@@ -40,8 +40,14 @@ $(TOP_WORK)/floorplan/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(TILE_ABSTRACT)/
 	  --cell-lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) --out $(dir $@) \
 	  | tee $(TOP_WORK)/floorplan/floorplan.txt
 
+# Sign-off feeds the top's grid at these points (signoff/lku.toml includes
+# the committed copy), so the flow stops when the built floorplan's bumps
+# differ from it.
+TOP_BUMPS_COMMITTED = $(TOP_ROOT)/signoff/lku_bumps.toml
+
 $(TOP_WORK)/power/lku_bumps.toml: $(TOP_WORK)/floorplan/floorplan.mk $(TOP_DIR)/bumps.py
 	python3 $(TOP_DIR)/bumps.py --figures $(TOP_WORK)/floorplan/floorplan.json --out $@
+	cmp -s $@ $(TOP_BUMPS_COMMITTED) || { echo "bumps: $@ differs from $(TOP_BUMPS_COMMITTED); copy it there"; rm -f $@; exit 1; }
 
 # ------------------------------------------------------------
 # Floorplan and placement
