@@ -24,6 +24,13 @@ module lku_tb;
   localparam int STALL_CYCLES    = 1200;
   localparam int FULL_CHECK      = 300;
 
+  // first row sum of an idle engine, in cycles
+  localparam int TILE_INPUT_CYCLES = 6;    // s_axis to the input register of tile 0
+  localparam int TILE_START_CYCLES = 3;    // descriptor, registered enable, period start
+  localparam int TILE_PERIOD       = 128;
+  localparam int TERM_PUSH [8]     = '{337, 349, 356, 364, 371, 379, 382, 386};
+  localparam int TERM_OUT_CYCLES   = 7;    // term register, spine stage, collector
+
   // window multiply count
   localparam real WINDOW_MULTIPLIES = 341.0;
   localparam real WINDOW_ROWS       = 8.0;
@@ -105,6 +112,10 @@ module lku_tb;
   realtime     peak_end_time       = 0.0;
   logic [3:0]  status_multipliers  = '0;
 
+  // first row sum from idle
+  int          first_sum_rows        = 0;
+  longint      first_challenge_cycle = -1;
+
   task automatic fail(input string text);
     $display("BENCH FAIL %s: %s", run_name, text);
     $error("%s", text);
@@ -164,6 +175,25 @@ module lku_tb;
     end
   endtask
 
+  // From an idle engine just out of reset, tile 0 takes the first challenge at the next period boundary, spends
+  // one period on each challenge and then starts the window. The window leaves once its last real term is pushed,
+  // at a fixed time of the schedule.
+  task automatic check_first_sum();
+    longint expected;
+
+    if (first_sum_rows == 0 || !m_axis_tvalid) begin
+      return;
+    end
+
+    expected = first_challenge_cycle + TILE_INPUT_CYCLES + TILE_START_CYCLES + 2 * TILE_PERIOD
+               + TERM_PUSH[first_sum_rows - 1] + TERM_OUT_CYCLES;
+    if (first_challenge_cycle < 0 || m_axis_tdata[127:124] != BEAT_ROW_SUM || cycle != expected) begin
+      fail($sformatf("first ROW_SUM of a window of %0d rows from idle: kind %0h at cycle %0d, expected at %0d",
+                     first_sum_rows, m_axis_tdata[127:124], cycle, expected));
+    end
+    first_sum_rows = 0;
+  endtask
+
   task automatic take_input_beat();
     if (!(s_axis_tvalid && s_axis_tready)) begin
       return;
@@ -171,6 +201,10 @@ module lku_tb;
 
     input_beats++;
     progress_cycle = cycle;
+    if (first_sum_rows != 0 && first_challenge_cycle < 0
+        && (s_axis_tdata[127:124] == KIND_CHAL_Z || s_axis_tdata[127:124] == KIND_CHAL_ALPHA)) begin
+      first_challenge_cycle = cycle;
+    end
     reference.accept(s_axis_tdata);
   endtask
 
@@ -212,6 +246,7 @@ module lku_tb;
       end
     end else begin
       check_output_hold();
+      check_first_sum();
       check_output_beat();
       take_input_beat();
       if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
@@ -287,6 +322,12 @@ module lku_tb;
       @(negedge clk);
     end
   endtask
+
+  // The engine must be idle with its tile pointer at 0, and the job sent without gaps into a ready m_axis.
+  function automatic void expect_first_sum(input int rows);
+    first_sum_rows = rows < 8 ? rows : 8;
+    first_challenge_cycle = -1;
+  endfunction
 
   // ============================================================
   // Run control
@@ -660,6 +701,7 @@ module lku_tb;
     // back to back, full rate
     stimulus.gap_percent = 0;
     ready_percent = 100;
+    expect_first_sum(rows[0]);
     for (int job = 0; job < 6; job++) begin
       stimulus.clean_job(rows[job], sizes[job], '0);
     end
@@ -681,6 +723,7 @@ module lku_tb;
     stimulus.gap_percent = 0;
     ready_percent = 100;
 
+    expect_first_sum(8);
     stimulus.histogram_runs();
     stimulus.histogram_neighbours();
     drain();
@@ -694,6 +737,7 @@ module lku_tb;
     stimulus.gap_percent = 0;
     ready_percent = 100;
 
+    expect_first_sum(8);
     stimulus.job_sequence();
   endtask
 
