@@ -79,8 +79,11 @@ export MAX_ROUTING_LAYER       = M7
 # Placement
 # ------------------------------------------------------------
 export PLACE_DENSITY           = 0.65
+# The mouth stays within twice the legalizer's reach (500 sites, 27 um), so
+# that a cell that repair puts in it finds a row. At 60 um, legalization
+# failed on two cells in its middle (DPL-0036).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/spine_mouth.tcl
-export TOP_MOUTH_LENGTH        = 60
+export TOP_MOUTH_LENGTH        = 48
 export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/global_place.tcl
 
 # The top's own chains are the first scan ports; the tiles' chains pass
