@@ -95,11 +95,21 @@ Open (each miss has its row and figure in `signoff/pending`):
 - The top's hand-off views are written from a layout that fails sign-off.
 - `make signoff` has not been run end to end from a clean checkout; its
   stages ran one by one, and its run time is not recorded.
-- Mutants that survive the bench, with no better test yet: the output
-  storage gate's test enable stuck at 0, ``term_data[114]`` stuck at 1 in
-  the tile's output buffer, the datapath's ``phase_hold`` stuck at 0 (tile);
-  a tile's output gate enable stuck at 1, ``work`` and ``stage_valid``
-  stuck at 1 and ``challenge_next`` stuck at 1 in a tile's sequencer (top).
+- Mutants that survive the bench. The bench now checks the cycle of the
+  first row sum after reset, which catches the datapath's ``phase_hold``
+  stuck at 0 (tile) and a sequencer's ``work`` stuck at 1 (top). Five
+  survive. A differential simulation of each beside the design, over all
+  twelve runs and comparing every port in every cycle, found no difference
+  at any port (a scratch bench, not kept in the repository): the output storage gate's test enable stuck at 0
+  (tile) and a tile's output gate enable stuck at 1 (top), since every
+  register behind that gate loads only on its own write or send, which
+  already opens the gate; ``term_data[114]`` stuck at 1 in the tile's output
+  buffer, which changes the bit only while ``term_valid`` is low, when no
+  stage takes it; ``challenge_next`` stuck at 1, since the challenge
+  registers load only inside a challenge period, when the gate is open
+  anyway; and ``advance`` stuck at 1 in the sequencer's ``else if``, whose
+  branch can only be taken with ``advance`` high (the tool proved the tile's
+  twins of this mutant equivalent, and gave up at the top for its size).
 - The tile is about three times its 25,000-cell estimate. MULTIPLIERS stays
   at 3, although two multipliers would come nearer the estimate; the reason is
   in [runs/trial-synthesis.rst](runs/trial-synthesis.rst).

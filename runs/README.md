@@ -36,6 +36,7 @@ records give the report lines, the cause and the fix.
 | top run 12, first detailed route | top, d2e7e26 | detailed route stopped at pass 14 | n/a | n/a | n/a | 16 | 96 (router) | n/a | n/a | [top-place](top-place.rst) |
 | top run 12, ECO with hold repair | top, ECO of d2e7e26 (hold margin 0) | ECO, stopped before its detailed route | -141.3 (flow view after swaps) | n/a | 253 endpoints in the flow's view, 209 buffers not routed | n/a | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top run 12 | top, RTL d2e7e26, flows d2e7e26 and 3468327 | 6_final, ECO (threshold swaps), GDS | -141.3 (sign-off) | -3,027 | -31.1 (sign-off) | 16 | 120 router, 2 DRC | 35,769 | 4,859 | [top-place](top-place.rst) |
+| top trial 14, no rows at the spine's west mouth | top, run 12's floorplan, flow of b13506b | global route with repair | +0.89 (-22.76 before repair) | 0 | +10.01 (-26.74 before repair) | 0 | n/a | n/a | n/a | [top-place](top-place.rst) |
 Hold figures of runs before tile run 5 are before the clock tree and hold
 repair. Tile run 5's figures are sign-off's, on its routed database before
 the ECO, and the ECO row's are sign-off's on the ECO database. The first
@@ -75,3 +76,4 @@ layout; their figures are in [function](function.rst).
 | flat timing and clock window, sign-off outputs | 3468327 | FAIL: setup -141.3 ps (func SS), hold -24.6 ps (func and shift FF), insertion 878.8 ps, window 212.4 ps | [own-checks](own-checks.rst) |
 | CI dry run 5 | 93467e3 | 12 passed, 0 failed, 20 minutes | [own-checks](own-checks.rst) |
 | power check, sign-off outputs | 3468327 | FAIL: drop at 1.25 x peak 4.16% and 4.24%; idle 9.9% and peak 305.5 mW pass | [own-checks](own-checks.rst) |
+| top ir fed at the bumps, run 12 | b13506b configuration | FAIL: 1.144% (VDD) and 1.014% (VSS) against 1.0%, at the tiles | [top-place](top-place.rst) |
