@@ -68,3 +68,28 @@ second dry run (commit 8296f30, empty HOME, ``CI=true``) ended::
     ci: 12 passed, 0 failed
 
 in about 24 minutes.
+
+Mutants: the first row sum from idle
+------------------------------------
+
+The windows, jobs and histogram runs now check the cycle at which the first
+ROW_SUM after reset leaves: the first challenge accepted, six cycles to tile
+0's input register, three to the period's start, one period for each
+challenge, the window's last push (337 to 386 cycles by window size) and
+seven cycles of output pipeline. The design meets it exactly (first
+challenge at cycle 85, first ROW_SUM at 735), on the RTL and on both final
+netlists. ``signoff run --only mutants`` on the bench of b5073e5 (the draw
+unchanged)::
+
+    tile  all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+    tile  control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    top   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    top   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+It catches the datapath's ``phase_hold`` stuck at 0 (``first ROW_SUM of a
+window of 1 rows from idle: kind 1 at cycle 764, expected at 637``) and a
+sequencer's ``work`` stuck at 1 (``kind 1 at cycle 636, expected at 637``).
+These two mutants are the check's failing inputs. Coverage stayed at 99.3%
+and 98.7% (tile), 99.7% and 99.4% (top). The bench's twelve runs take 7.5 s
+and 8.0 s. The five survivors and why no port shows them are listed in the
+README.

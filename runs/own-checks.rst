@@ -162,3 +162,59 @@ miss.
 CI dry run on a fresh clone of 93467e3 with an empty HOME::
 
     ci: 12 passed, 0 failed    20 minutes
+
+Third pass: top run 14
+----------------------
+
+The checks ran on tile run 6 as the clean checkout rebuilt it and on top
+run 14 (commit 08b6baa), in the clone of ``runs/clean-signoff.rst``, in the
+order of the sign-off script.
+
+``make reset-x``::
+
+    reset-x: PASS tile PASS (1405 cycles known); top PASS (1419 cycles known); tile netlist PASS (1405 cycles known)
+
+``make scan-shift``::
+
+    icarus RESULT tile PASS chains 40 compared 14254 mismatches 0 unknown 0 bits_per_chain 356
+    scan-shift: PASS tile 40 chains (longest 284), top 341 chains (longest 286, own 21 longest 286); Verilator from 2 random start states, tile four-state in Icarus
+
+``make slvt-share``::
+
+    slvt-share: tile 23.2% (17029 of 73251), top 5.2% (1821 of 34706), at most 35% PASS
+
+The floorplan and scan rules passed 16 of 16 on the tile and 22 of 22 on
+the top (the spine 11.88 um, the channels 10.512 um, 21 top chains of at
+most 286 flops).
+
+``make flat-timing`` and ``make clock-window`` (36 minutes, four sessions at
+4 threads)::
+
+    mode   corner  setup WNS     setup TNS    fail   hold WNS      hold TNS    fail
+    func   SS          -30.3       -2548.6     203        0.0           0.0       0
+    func   FF            0.0           0.0       0      -38.0       -3398.2     168
+    shift  SS            0.0           0.0       0        0.0           0.0       0
+    shift  FF            0.0           0.0       0      -38.0       -3398.2     168
+    flat timing: setup WNS -30.3 ps (func SS), 203 failing endpoints, hold WNS -38.0 ps (func FF), 336 failing endpoints: FAIL
+    clock window: func SS insertion 817.8 window 177.7 ps; func FF insertion 564.8 window 151.3 ps (limits 600 ps insertion, 100 ps window): FAIL
+
+The worst setup paths run from ``m_axis_tready`` into the collector's output
+and skid registers (-30.3 ps); the top's own sign-off passes them and
+reports one clock-gating check at -17.6 ps. Why the two differ on these
+port paths was not looked into yet. The hold misses are the stream
+inputs into the decoder's skid registers, as in sign-off. The window runs
+from ``u_spine_3.term_data[9]`` (640.1 ps at SS) to the decoder's skid
+registers (817.8 ps).
+
+``make power-check`` on both levels' sign-off and idle runs, now with the
+top's drop fed at the bumps::
+
+    PASS idle_share 9.91% at most 14% (29.05 of 293 mW)
+    PASS drop_top/VDD 1.475% at most 1.5% (1.144% at the workload x 1.2893)
+    PASS drop/VDD 1.893% at most 3% (tile 0.417% + top 1.475%)
+    PASS drop/VSS 1.787% at most 3% (tile 0.411% + top 1.376%)
+    power-check: peak 305.4 mW, idle 9.9% of the workload's standard cells (at most 14%), drop at 1.25 x peak VDD 1.89%, VSS 1.79% (at most 3%) PASS
+
+CI dry run on a fresh clone of bd6d3f5 with an empty HOME::
+
+    ci: 12 passed, 0 failed    35 minutes, beside the top's detailed route

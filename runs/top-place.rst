@@ -445,5 +445,39 @@ and after the stage's repair on global routes::
 The mouth holds no cells now; 367 of the collector's named cells stand east
 of it, and 432 nets still cross the head's edge, but in the mouth they find
 wires only. The change is
-in the flow from commit b13506b; the trial was not routed further, and the
-next top run is the clean-checkout run of ``make signoff``.
+in the flow from commit b13506b; the trial was not routed further. At 60 um
+the mouth later failed legalization at 8 threads, and from commit 08b6baa it
+is 48 um (run 14 below).
+
+Run 14: the spine's mouth at 48 um, from a clean checkout
+---------------------------------------------------------
+
+The clean-checkout run of ``make signoff`` at commit b13506b stopped at the
+top's detailed placement with two cells in the middle of the 60 um mouth
+(``runs/clean-signoff.rst``); commit 08b6baa cuts 48 um. Run 14 is the top
+of that commit, built with ``make top-final`` and ``make top-views`` in a
+fresh clone whose tile is the clean run's (8 threads, 73 minutes in all).
+
+Forty rows were cut in the mouth and 42 taps removed. The clock
+tree stage put three buffers ahead of the register tree (the tiles' flops
+at 695.0 ps, the top's registers at 688.0 ps on average) and 1,664 hold
+buffers at 1,821 endpoints (run 12: 4,630). The global route stage (16
+minutes from placement on)::
+
+    Total   4856470   770278   15.86%   0 / 0 / 0
+    [INFO GRT-0018] Total wirelength: 506858 um
+    worst slack max -19.30      (before repair on global routes)
+    worst slack min -33.55
+    worst slack max 5.26        (after)
+    worst slack min 9.29
+    tns max 0.00
+
+The detailed route took 53 minutes at 8 threads with a peak of 40.0 GB, and
+its ten passes left 20,548, 4,830, 4,232, 375, 115, 57, 48, 13, 13 and 13
+violations (run 12: 96 after thirteen passes). The 13 are M3 signal wires
+against the grid's via stacks, 7 shorts and 6 spacing markers, scattered
+over the head (x 1 to 37 um) and the spine (x 93 to 155 um), no longer
+gathered at the mouth. The ECO swapped 263 cells to a faster threshold from
+a flow-view setup slack of -17.6 ps and placed no hold buffer (its hold
+repair is off at the top, as before). The GDS merge drew the tile from its
+own GDS as before.

@@ -78,9 +78,9 @@ TOP_FINAL        = $(TOP_WORK)/results/asap7/lku/eco
 TOP_ECO          = $(TOP_ORFS) FLOW_VARIANT=eco
 
 # The top's ECO swaps thresholds only. Its hold repair (ECO_HOLD_MARGIN) is
-# set far below zero: 209 hold buffers would need a new detailed route of the
-# top, which takes about an hour and leaves the route's unresolved shorts in
-# the spine (top run 12), so hold misses stand at sign-off as listed.
+# set far below zero: hold buffers would need a new detailed route of the
+# top (53 minutes and 40 GB in top run 14), so hold misses stand at sign-off
+# as listed.
 top-final: top-route
 	mkdir -p $(TOP_FINAL)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \

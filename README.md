@@ -15,52 +15,56 @@ the in-order collector in the west head.
 
 The design is **not signed off**. The tile is: `signoff run
 signoff/lku_tile.toml` says SIGNOFF PASS on its routed database after its
-ECO (tile run 6). The top is routed, has its ECO, GDS and views, and its
-full sign-off has run: 22 checks pass, and it fails on setup and hold,
-slews, the clock's port skew and slew, 120 router markers with 4 shorts
-that LVS finds, 2 DRC markers, and the static drop at the SRAM (top run 12).
-Each miss is a row of `signoff/pending` with its figure. The RTL is frozen, with two changes
+ECO (tile run 6, rebuilt bit for bit by `make signoff` from a clean
+checkout). The top is routed, has its ECO, GDS and views, and its full
+sign-off has run on top run 14: 21 checks pass, DRC included, and it stays
+open on setup (-17.6 ps on one endpoint) and hold at FF (-39.8 ps), 62
+slews, the clock's port skew and pin slew, 13 router markers with 2 shorts
+that LVS finds, and a static drop of 1.144% against 1.0%. Each miss is a row
+of `signoff/pending` with its figure. The RTL is frozen, with two changes
 after freeze that reports called for ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
 ## Targets and results
 
 The following table compares each target with the latest measured figure and
-names the run and the commit that produced it. The RTL of tile run 6 and
-top run 12 is that of commit d2e7e26. Tile run 6 was built by the flows of
-d2e7e26; top run 12 by those of d2e7e26 through global route (with the
-constraints before the flow's bound on ``scan_en``) and of 3468327 from its
-detailed route on, and its sign-off configuration is that of 3468327. The runs are described in
-[runs/](runs/README.md). "Tile sign-off" is `signoff run
-signoff/lku_tile.toml --record` on tile run 6 after its ECO, and "top
-sign-off" `signoff run signoff/lku.toml --record` on top run 12 after its
-ECO; both are recorded in `runs/signoff.csv`.
+names the run and the commit that produced it. The RTL of both levels is
+that of commit d2e7e26. Tile run 6 was built by the flows of d2e7e26, and
+`make signoff` from a clean checkout of b13506b rebuilt it identically. Top
+run 14 was built from a clean checkout of 08b6baa with the make targets that
+`make signoff` calls, on the tile of that clean run
+([runs/clean-signoff.rst](runs/clean-signoff.rst)). The runs are described
+in [runs/](runs/README.md). "Tile sign-off" is `signoff run
+signoff/lku_tile.toml --record` on tile run 6 after its ECO (repeated by the
+clean run with the same figures), and "top sign-off" `signoff run
+signoff/lku.toml --record` on top run 14 after its ECO; both are recorded in
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both sign-offs | 8296f30 (bench), d2e7e26 (tile), 3468327 (top) |
-| Bench, both levels | every run passes | 12 of 12 runs pass, on the RTL and on both final netlists | both sign-offs (bench, gatesim) | d2e7e26 (tile), 3468327 (top) |
-| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 95.0% (19 of 20), top 93.3% and 90.0%; survivors listed under Status | both sign-offs | d2e7e26 (tile), 3468327 (top) |
-| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | both sign-offs | d2e7e26 (tile), 3468327 (top) |
+| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both sign-offs | 8296f30 (bench), d2e7e26 (tile), 08b6baa (top) |
+| Bench, both levels | every run passes | 12 of 12 runs pass, on the RTL and on both final netlists | both sign-offs (bench, gatesim) | d2e7e26 (tile), 08b6baa (top) |
+| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 96.7% (29 of 30) and 90.0% (18 of 20); survivors listed under Status | `signoff run --only mutants` (tile), top sign-off | b5073e5 (tile), 08b6baa (top) |
+| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | both sign-offs | d2e7e26 (tile), 08b6baa (top) |
 | Setup, SS, tile | no violation | +25.4 ps | tile sign-off | d2e7e26 |
 | Hold, FF, tile | no violation | +5.4 ps (-3.1 ps before the ECO's 172 hold buffers) | tile sign-off | d2e7e26 |
-| Setup and hold, top | no violation | setup -141.3 ps at SS (76 endpoints), hold -31.1 ps at FF (240 endpoints) | top sign-off | 3468327 |
-| Flat timing through the hierarchy | no violation | setup -141.3 ps at SS in func mode (208 endpoints), hold -24.6 ps at FF in both modes (196 endpoints each); shift mode meets setup | `make flat-timing` on both sign-off outputs | 3468327 |
-| Clock insertion delay | at most 600 ps at SS | tile alone 307.2 ps mean arrival; flat 878.8 ps at SS, 582.1 ps at FF | tile sign-off; `make clock-window` | 3468327 |
-| Clock arrival window, flat | at most 100 ps | 212.4 ps at SS, 170.2 ps at FF; tile alone 47.4 ps skew | `make clock-window`; tile sign-off | 3468327 |
-| Clock-pin slew at typical | at most 60 ps | tile 29.2 ps; top 98.3 ps at ``u_spine_3.reset_n`` (21 of 5,779 pins over) | both sign-offs | d2e7e26 (tile), 3468327 (top) |
-| SLVT share of cells | at most 35% at each level | tile 23.2%, top 5.3% (final databases) | `make slvt-share` | d2e7e26 (tile), 3468327 (top) |
-| Scan chain length | at most 300 flops | tile 284 (40 chains), top 289 (21 chains) | floorplan and scan rules on both routed databases | d2e7e26 (tile), 3468327 (top) |
-| Scan shift through every chain | every chain shifts | tile 40 and top 341 chains shift on the final netlists | `make scan-shift` | d2e7e26 (tile), 3468327 (top) |
-| No control output unknown after reset | none | none: tile (RTL and final netlist) and top pass | `make reset-x` | d2e7e26 (tile), 3468327 (top) |
+| Setup and hold, top | no violation | setup -17.6 ps at SS (1 endpoint, a clock-gating check), hold -39.8 ps at FF (168 endpoints) and -6.5 ps at TT (39) | top sign-off | 08b6baa |
+| Flat timing through the hierarchy | no violation | setup -30.3 ps at SS in func mode (203 endpoints, `m_axis_tready` into the collector), hold -38.0 ps at FF in both modes (168 endpoints each); shift mode meets setup | `make flat-timing` on both sign-off outputs | 08b6baa |
+| Clock insertion delay | at most 600 ps at SS | tile alone 307.2 ps mean arrival; flat 817.8 ps at SS, 564.8 ps at FF | tile sign-off; `make clock-window` | 08b6baa |
+| Clock arrival window, flat | at most 100 ps | 177.7 ps at SS, 151.3 ps at FF; tile alone 47.4 ps skew | `make clock-window`; tile sign-off | 08b6baa |
+| Clock-pin slew at typical | at most 60 ps | tile 29.2 ps; top 141.5 ps at ``u_spine_2.grant[4]`` (9 of 5,779 pins over) | both sign-offs | d2e7e26 (tile), 08b6baa (top) |
+| SLVT share of cells | at most 35% at each level | tile 23.2%, top 5.2% (final databases) | `make slvt-share` | d2e7e26 (tile), 08b6baa (top) |
+| Scan chain length | at most 300 flops | tile 284 (40 chains), top 286 (21 chains) | floorplan and scan rules on both routed databases | d2e7e26 (tile), 08b6baa (top) |
+| Scan shift through every chain | every chain shifts | tile 40 and top 341 chains shift on the final netlists | `make scan-shift` | d2e7e26 (tile), 08b6baa (top) |
+| No control output unknown after reset | none | none: tile (RTL and final netlist) and top pass | `make reset-x` | d2e7e26 (tile), 08b6baa (top) |
 | Static IR drop, tile at the workload | at most 1.0% | 0.32% (2.26 mV) | tile sign-off | d2e7e26 |
-| Static IR drop, top at the workload | at most 1.0% | VDD 2.90% (20.3 mV), VSS 2.97%, both at the SRAM | top sign-off | 3468327 |
-| Static IR drop per rail at 1.25 x peak | at most 3% | VDD 4.16%, VSS 4.24% (tile 0.42%, top 3.74% and 3.83% at a peak of 1.29 x the workload) | `make power-check` | 3468327 |
+| Static IR drop, top at the workload | at most 1.0% | VDD 1.144% (8.01 mV, at tile 3), VSS 1.067% (7.47 mV, in the head), fed at the bumps | top sign-off | 08b6baa |
+| Static IR drop per rail at 1.25 x peak | at most 3% | VDD 1.89%, VSS 1.79% (tile 0.42% and 0.41%, top 1.48% and 1.38% at a peak of 1.29 x the workload) | `make power-check` | 08b6baa |
 | Tile power at the workload | estimate 40 mW in the grid design | 34.49 mW; idle run 2.88 mW | tile sign-off and its idle run | d2e7e26 |
-| Idle standard-cell power | at most 14% of the workload's | 9.9% (29.07 of 293.1 mW); peak 305.5 mW with the SRAM | `make power-check` | 3468327 |
+| Idle standard-cell power | at most 14% of the workload's | 9.9% (29.05 of 293.0 mW); peak 305.4 mW with the SRAM | `make power-check` | 08b6baa |
 | DRC, LVS by trace and routing, tile | clean | 0 violations, 0 router markers, LVS by trace passes | tile sign-off | d2e7e26 |
-| DRC, LVS by trace and routing, top | clean | 120 router markers, 2 DRC markers (M4.S.2) on 415 of 2,072 windows, 4 shorts by trace | top sign-off | 3468327 |
-| Equivalence with the synthesized netlist | every point | tile 5 of 5, top 6 of 6 items | both sign-offs | d2e7e26 (tile), 3468327 (top) |
-| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | both written: tile (clock tree paths 245.4 to 313.3 ps at SS), top from its failing layout (its own registers' clock paths 594.5 to 811.0 ps at SS) | `make tile-views`, `make top-views` | d2e7e26 (tile), 3468327 (top) |
+| DRC, LVS by trace and routing, top | clean | 13 router markers (M3 against the grid's via stacks), 0 DRC markers on 415 of 2,072 windows, 2 shorts by trace | top sign-off | 08b6baa |
+| Equivalence with the synthesized netlist | every point | tile 5 of 5, top 6 of 6 items | both sign-offs | d2e7e26 (tile), 08b6baa (top) |
+| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | both written: tile (clock tree paths 245.4 to 313.3 ps at SS), top from its open layout (its own registers' clock paths 565.1 to 752.9 ps at SS) | `make tile-views`, `make top-views` | d2e7e26 (tile), 08b6baa (top) |
 | Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 73,251 placed, 10,938 um2 at 51.3% | tile sign-off | d2e7e26 |
 
 ## Status
@@ -71,30 +75,39 @@ the self-checking bench, constraints by mode for both levels, synthesis
 with scan flops and root clock gates, floorplans and power grids designed
 from the data flow and the bump array, the tile through routing, ECO, GDS,
 hand-off views and a passing sign-off, the top through placement, clock
-trees, routing, ECO and GDS, and the four-state reset, scan shift, SLVT
-share and floorplan and scan rules on both routed levels. The project's own
+trees, routing, ECO, GDS and views with DRC clean, and the four-state
+reset, scan shift, SLVT share and floorplan and scan rules on both routed
+levels. The project's own
 checks are written and each was seen to fail on a bad input.
 
 Open (each miss has its row and figure in `signoff/pending`):
 
-- Top routing: the detailed route stops at 122 violations, 99 of them M3
-  wires against the grid's via stacks in the spine's west 60 um, where 444
-  nets cross the head's edge against the 280 that the plan allowed for
-  ([runs/top-place.rst](runs/top-place.rst), run 12). LVS by trace finds 4
-  shorts there. The cause is the load on the spine's west mouth, not yet
-  removed.
-- Top timing: setup misses on the dealer's credit paths through nets that
-  the router sent round the tiles, and hold misses on the stream inputs and
-  scan hops at FF; the ECO's hold buffers would need another detailed route
-  of the top, which was not made. Slews over 320 ps on 112 pins, the clock's
-  port skew (72.5 ps against 50 ps) and clock-pin slew at 21 pins.
-- The top's static drop reaches 2.9% at the SRAM against 1.0%: the SRAM's
-  grid (M5 and M6 straps over it, joined to M7) carries its 3 mW poorly.
-- Clock insertion delay and the flat arrival window, from a 420 ps trunk and
-  the tile's own 245 to 313 ps tree (see the table).
-- The top's hand-off views are written from a layout that fails sign-off.
-- `make signoff` has not been run end to end from a clean checkout; its
-  stages ran one by one, and its run time is not recorded.
+- Top routing: with no rows in the spine's west 48 um, the detailed route
+  ends its ten passes at 13 markers (from 120), M3 signal wires against the
+  grid's via stacks in the head and the spine; LVS by trace finds 2 shorts
+  there. The top's ECO does not yet reroute them
+  ([runs/top-place.rst](runs/top-place.rst), run 14).
+- Top timing: setup misses by 17.6 ps on one clock-gating check fed from a
+  tile's ``term_valid``; hold misses at FF on the stream inputs into the
+  decoder's skid registers, which the register tree clocks 95 ps after the
+  mean (the port skew miss); the top's ECO places no hold buffers yet.
+  Slews over 320 ps on 62 pins, and clock-pin slew at 9 pins.
+- The top's static drop is 1.144% against 1.0%, fed at the bumps. Before
+  commit b13506b the sign-off fed the grid at the die's two edges only
+  (2.9%). Where the rest builds up is recorded in
+  [runs/top-place.rst](runs/top-place.rst); no fix is chosen yet.
+- Clock insertion delay and the flat arrival window: the tile trunk (nine
+  BUFx12f stages) brings the tile pins to about 450 ps at SS, the register
+  tree's own latency is 634 ps before balancing (the tree builder adds
+  chains of delay buffers), and the tiles' own trees add 245 to 313 ps.
+- The top's hand-off views are written from a layout that sign-off leaves
+  open.
+- `make signoff` from a clean checkout (commit b13506b) rebuilt the tile
+  and signed it off, and stopped at the top's detailed placement (152
+  minutes, 6 steps passed, 10 failed). The cause was fixed in 08b6baa, and
+  the top of that commit was built from a clean checkout by the same make
+  targets; a single `make signoff` of 08b6baa from a clean checkout has not
+  been run ([runs/clean-signoff.rst](runs/clean-signoff.rst)).
 - Mutants that survive the bench. The bench now checks the cycle of the
   first row sum after reset, which catches the datapath's ``phase_hold``
   stuck at 0 (tile) and a sequencer's ``work`` stuck at 1 (top). Five
@@ -136,14 +149,17 @@ tile's flow through global placement with its placement checks,
 test), and the top's synthesis with `signoff run --early` on tile views
 written from that placement.
 
-The full sign-off, from a clean checkout, takes several hours:
+The full sign-off, from a clean checkout, takes about four and a half
+hours on 15 cores with 47 GB of memory (the top's detailed route peaks at
+40 GB):
 
     make signoff
 
-It builds the tile to GDS with its ECO, writes the tile's hand-off views,
-builds the top to GDS with its ECO and writes its views, runs `signoff` on
-both levels (and again for the power of the idle run), and then the
-project's own checks: `flat-timing`, `clock-window`, `slvt-share`,
+It builds the tile to GDS with its ECO (about 115 minutes) and writes the
+tile's hand-off views, builds the top to GDS with its ECO (about 75
+minutes) while the tile's sign-off runs beside it, writes the top's views,
+runs `signoff` on the top (about 45 minutes) and again on both levels for
+the power of the idle run, and then the project's own checks: `flat-timing`, `clock-window`, `slvt-share`,
 `power-check`, `scan-shift`, `reset-x` and the floorplan and scan rules on
 both routed databases. Each step's log is in `build/signoff_run/`, and the
 last line gives the count of passed and failed steps. Every check that the

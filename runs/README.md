@@ -37,6 +37,9 @@ records give the report lines, the cause and the fix.
 | top run 12, ECO with hold repair | top, ECO of d2e7e26 (hold margin 0) | ECO, stopped before its detailed route | -141.3 (flow view after swaps) | n/a | 253 endpoints in the flow's view, 209 buffers not routed | n/a | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top run 12 | top, RTL d2e7e26, flows d2e7e26 and 3468327 | 6_final, ECO (threshold swaps), GDS | -141.3 (sign-off) | -3,027 | -31.1 (sign-off) | 16 | 120 router, 2 DRC | 35,769 | 4,859 | [top-place](top-place.rst) |
 | top trial 14, no rows at the spine's west mouth | top, run 12's floorplan, flow of b13506b | global route with repair | +0.89 (-22.76 before repair) | 0 | +10.01 (-26.74 before repair) | 0 | n/a | n/a | n/a | [top-place](top-place.rst) |
+| top, clean checkout of b13506b | top, mouth 60 um | detailed placement, stopped (DPL-0036, 2 cells in the mouth) | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [clean-signoff](clean-signoff.rst) |
+| top run 14 | top, clean checkout of 08b6baa, mouth 48 um, tile of the clean run | 6_final, ECO (263 threshold swaps), GDS, views | -17.6 (sign-off) | -17.6 | -39.8 (sign-off) | 0 | 13 router, 0 DRC | 34,706 | 4,777 | [top-place](top-place.rst), [clean-signoff](clean-signoff.rst) |
+| tile, clean checkout of b13506b | tile, same RTL and flow as run 6 | 6_final, ECO, GDS, views, SIGNOFF PASS | +25.4 (sign-off) | 0 | +5.4 (sign-off) | 0 | 0 | 73,251 | 10,938 | [clean-signoff](clean-signoff.rst) |
 Hold figures of runs before tile run 5 are before the clock tree and hold
 repair. Tile run 5's figures are sign-off's, on its routed database before
 the ECO, and the ECO row's are sign-off's on the ECO database. The first
@@ -77,3 +80,8 @@ layout; their figures are in [function](function.rst).
 | CI dry run 5 | 93467e3 | 12 passed, 0 failed, 20 minutes | [own-checks](own-checks.rst) |
 | power check, sign-off outputs | 3468327 | FAIL: drop at 1.25 x peak 4.16% and 4.24%; idle 9.9% and peak 305.5 mW pass | [own-checks](own-checks.rst) |
 | top ir fed at the bumps, run 12 | b13506b configuration | FAIL: 1.144% (VDD) and 1.014% (VSS) against 1.0%, at the tiles | [top-place](top-place.rst) |
+| CI dry run 6 | bd6d3f5 | 12 passed, 0 failed, 35 minutes | [own-checks](own-checks.rst) |
+| mutants, first row sum checked | b5073e5 | tile 28/30 and 20/20, top 29/30 and 18/20 | [function](function.rst) |
+| make signoff from a clean checkout | b13506b | 6 passed, 10 failed, 152 minutes: the tile signs off, the top stops at detailed placement | [clean-signoff](clean-signoff.rst) |
+| top sign-off, run 14 | 08b6baa | FAIL: drc (its pending row excused nothing), record; open: routing, ir, lvs, slack, clocks, electrical; 21 passed | [clean-signoff](clean-signoff.rst) |
+| own checks, third pass | 08b6baa | reset-x, scan shift, SLVT, floorplan rules and power check PASS; flat timing and clock window FAIL | [own-checks](own-checks.rst) |
