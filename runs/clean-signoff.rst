@@ -131,4 +131,11 @@ sessions one after another).
 
 ``signoff run signoff/lku.toml --record`` ran again on run 14's database in
 the same clone, with the pending list of the next commit (the drc and
-power-check rows removed), and wrote ``runs/signoff.csv``.
+power-check rows removed), and wrote ``runs/signoff.csv`` (39 minutes, drc
+2,332 s)::
+
+    SIGNOFF OPEN lku (not signed off): 22 passed; open: routing, ir, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every check that fails is on the pending list, each with its figure. The
+lock check had no locked limits to compare with in that clone; in the
+project's own working copy ``signoff run --only lock`` passes.

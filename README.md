@@ -17,12 +17,13 @@ The design is **not signed off**. The tile is: `signoff run
 signoff/lku_tile.toml` says SIGNOFF PASS on its routed database after its
 ECO (tile run 6, rebuilt bit for bit by `make signoff` from a clean
 checkout). The top is routed, has its ECO, GDS and views, and its full
-sign-off has run on top run 14: 21 checks pass, DRC included, and it stays
-open on setup (-17.6 ps on one endpoint) and hold at FF (-39.8 ps), 62
-slews, the clock's port skew and pin slew, 13 router markers with 2 shorts
-that LVS finds, and a static drop of 1.144% against 1.0%. Each miss is a row
-of `signoff/pending` with its figure. The RTL is frozen, with two changes
-after freeze that reports called for ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
+sign-off has run on top run 14 and says SIGNOFF OPEN: 22 checks pass, DRC
+included, and every check that fails is on the pending list: setup (-17.6 ps
+on one endpoint) and hold at FF (-39.8 ps), 62 slews, the clock's port skew
+and pin slew, 13 router markers with 2 shorts that LVS finds, and a static
+drop of 1.144% against 1.0%. Each miss is a row of `signoff/pending` with
+its figure. The RTL is frozen, with two changes after freeze that reports
+called for ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
 ## Targets and results
 

@@ -84,4 +84,5 @@ layout; their figures are in [function](function.rst).
 | mutants, first row sum checked | b5073e5 | tile 28/30 and 20/20, top 29/30 and 18/20 | [function](function.rst) |
 | make signoff from a clean checkout | b13506b | 6 passed, 10 failed, 152 minutes: the tile signs off, the top stops at detailed placement | [clean-signoff](clean-signoff.rst) |
 | top sign-off, run 14 | 08b6baa | FAIL: drc (its pending row excused nothing), record; open: routing, ir, lvs, slack, clocks, electrical; 21 passed | [clean-signoff](clean-signoff.rst) |
+| top sign-off, run 14, recorded | 08b6baa, pending rows of the next commit | SIGNOFF OPEN: 22 passed; open: routing, ir, lvs, slack, clocks, electrical | [clean-signoff](clean-signoff.rst) |
 | own checks, third pass | 08b6baa | reset-x, scan shift, SLVT, floorplan rules and power check PASS; flat timing and clock window FAIL | [own-checks](own-checks.rst) |
