@@ -150,9 +150,10 @@ tile's flow through global placement with its placement checks,
 test), and the top's synthesis with `signoff run --early` on tile views
 written from that placement.
 
-The full sign-off, from a clean checkout, takes about four and a half
-hours on 15 cores with 47 GB of memory (the top's detailed route peaks at
-40 GB):
+The full sign-off, from a clean checkout, takes about 4 hours 40 minutes on
+15 cores with 47 GB of memory, as estimated from the two clean-checkout runs
+in [runs/clean-signoff.rst](runs/clean-signoff.rst) (the top's detailed
+route peaks at 40 GB):
 
     make signoff
 
