@@ -16,6 +16,11 @@ of the final databases.
 1. Clean run of commit b13506b
 ------------------------------
 
+A first run, of commit bf3b1b3, was stopped by hand 39 minutes in, at the
+tile's detailed route, once top trial 14 had shown the spine mouth's fix and
+the bump feed of the sign-off; the run below started afresh from a new
+clone of b13506b.
+
 The run took 152 minutes and ended with 6 steps passed and 10 failed. Its
 summary lines are in ``runs/excerpts/make-signoff-b13506b.txt``. The
 following table gives the steps.

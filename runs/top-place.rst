@@ -481,3 +481,18 @@ gathered at the mouth. The ECO swapped 263 cells to a faster threshold from
 a flow-view setup slack of -17.6 ps and placed no hold buffer (its hold
 repair is off at the top, as before). The GDS merge drew the tile from its
 own GDS as before.
+
+Trial 15: the register tree's delay buffers
+-------------------------------------------
+
+A timing session on trial 14's clock tree database (4_cts, placement
+parasitics, SS) traced the latest register's clock path: the registers sit
+at 416.9 ps (the tiles' pins, earliest) to 835.6 ps
+(``u_spine_2.grant[5]``), and the paths of the register tree carry chains of
+five to nine BUFx12f cells named ``delaybuf_*``, about 17 to 19 ps each,
+ahead of the tree's own levels. Trial 15 built the tree again on the same
+placement with ``CTS_ARGS`` giving ``-delay_buffer_derate 0`` beside the
+stock flags (3 threads, 4 minutes). The result was the same to the tenth of
+a picosecond (top registers at 661.9 ps on average before the latency
+buffers, the latest at 835.6 ps), so that option does not govern these
+buffers. Which option does is not known yet; the change was not kept.

@@ -77,9 +77,9 @@ with scan flops and root clock gates, floorplans and power grids designed
 from the data flow and the bump array, the tile through routing, ECO, GDS,
 hand-off views and a passing sign-off, the top through placement, clock
 trees, routing, ECO, GDS and views with DRC clean, and the four-state
-reset, scan shift, SLVT share and floorplan and scan rules on both routed
-levels. The project's own
-checks are written and each was seen to fail on a bad input.
+reset, scan shift, SLVT share, power check (drop at 1.25 times the peak and
+idle power) and floorplan and scan rules on both routed levels. The
+project's own checks are written and each was seen to fail on a bad input.
 
 Open (each miss has its row and figure in `signoff/pending`):
 
@@ -97,10 +97,15 @@ Open (each miss has its row and figure in `signoff/pending`):
   commit b13506b the sign-off fed the grid at the die's two edges only
   (2.9%). Where the rest builds up is recorded in
   [runs/top-place.rst](runs/top-place.rst); no fix is chosen yet.
+- Flat timing fails setup by 30.3 ps on ``m_axis_tready`` into the
+  collector's output and skid registers, paths that the top's sign-off
+  passes; why the two differ was not looked into yet
+  ([runs/own-checks.rst](runs/own-checks.rst), third pass).
 - Clock insertion delay and the flat arrival window: the tile trunk (nine
   BUFx12f stages) brings the tile pins to about 450 ps at SS, the register
   tree's own latency is 634 ps before balancing (the tree builder adds
-  chains of delay buffers), and the tiles' own trees add 245 to 313 ps.
+  chains of delay buffers, which ``-delay_buffer_derate 0`` does not
+  remove, top trial 15), and the tiles' own trees add 245 to 313 ps.
 - The top's hand-off views are written from a layout that sign-off leaves
   open.
 - `make signoff` from a clean checkout (commit b13506b) rebuilt the tile
@@ -114,16 +119,17 @@ Open (each miss has its row and figure in `signoff/pending`):
   stuck at 0 (tile) and a sequencer's ``work`` stuck at 1 (top). Five
   survive. A differential simulation of each beside the design, over all
   twelve runs and comparing every port in every cycle, found no difference
-  at any port (a scratch bench, not kept in the repository): the output storage gate's test enable stuck at 0
-  (tile) and a tile's output gate enable stuck at 1 (top), since every
-  register behind that gate loads only on its own write or send, which
-  already opens the gate; ``term_data[114]`` stuck at 1 in the tile's output
-  buffer, which changes the bit only while ``term_valid`` is low, when no
-  stage takes it; ``challenge_next`` stuck at 1, since the challenge
-  registers load only inside a challenge period, when the gate is open
-  anyway; and ``advance`` stuck at 1 in the sequencer's ``else if``, whose
-  branch can only be taken with ``advance`` high (the tool proved the tile's
-  twins of this mutant equivalent, and gave up at the top for its size).
+  at any port (a scratch bench, not kept in the repository): the output
+  storage gate's test enable stuck at 0 (tile) and a tile's output gate
+  enable stuck at 1 (top), since every register behind that gate loads only
+  on its own write or send, which already opens the gate; ``term_data[114]``
+  stuck at 1 in the tile's output buffer, which changes the bit only while
+  ``term_valid`` is low, when no stage takes it; ``challenge_next`` stuck at
+  1, since the challenge registers load only inside a challenge period, when
+  the gate is open anyway; and ``advance`` stuck at 1 in the sequencer's
+  ``else if``, whose branch can only be taken with ``advance`` high (the
+  tool proved the tile's twins of this mutant equivalent, and gave up at the
+  top for its size).
 - The tile is about three times its 25,000-cell estimate. MULTIPLIERS stays
   at 3, although two multipliers would come nearer the estimate; the reason is
   in [runs/trial-synthesis.rst](runs/trial-synthesis.rst).

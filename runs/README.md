@@ -36,7 +36,9 @@ records give the report lines, the cause and the fix.
 | top run 12, first detailed route | top, d2e7e26 | detailed route stopped at pass 14 | n/a | n/a | n/a | 16 | 96 (router) | n/a | n/a | [top-place](top-place.rst) |
 | top run 12, ECO with hold repair | top, ECO of d2e7e26 (hold margin 0) | ECO, stopped before its detailed route | -141.3 (flow view after swaps) | n/a | 253 endpoints in the flow's view, 209 buffers not routed | n/a | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top run 12 | top, RTL d2e7e26, flows d2e7e26 and 3468327 | 6_final, ECO (threshold swaps), GDS | -141.3 (sign-off) | -3,027 | -31.1 (sign-off) | 16 | 120 router, 2 DRC | 35,769 | 4,859 | [top-place](top-place.rst) |
+| top trial 14, placement blockage at the mouth | top, run 12's floorplan | detailed placement, stopped (DPL-0036: the global placer put 209 cells in the blockage) | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top trial 14, no rows at the spine's west mouth | top, run 12's floorplan, flow of b13506b | global route with repair | +0.89 (-22.76 before repair) | 0 | +10.01 (-26.74 before repair) | 0 | n/a | n/a | n/a | [top-place](top-place.rst) |
+| top trial 15, tree builder's delay buffers | top, trial 14's placement, -delay_buffer_derate 0 | clock tree | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top, clean checkout of b13506b | top, mouth 60 um | detailed placement, stopped (DPL-0036, 2 cells in the mouth) | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [clean-signoff](clean-signoff.rst) |
 | top run 14 | top, clean checkout of 08b6baa, mouth 48 um, tile of the clean run | 6_final, ECO (263 threshold swaps), GDS, views | -17.6 (sign-off) | -17.6 | -39.8 (sign-off) | 0 | 13 router, 0 DRC | 34,706 | 4,777 | [top-place](top-place.rst), [clean-signoff](clean-signoff.rst) |
 | tile, clean checkout of b13506b | tile, same RTL and flow as run 6 | 6_final, ECO, GDS, views, SIGNOFF PASS | +25.4 (sign-off) | 0 | +5.4 (sign-off) | 0 | 0 | 73,251 | 10,938 | [clean-signoff](clean-signoff.rst) |
@@ -79,7 +81,8 @@ layout; their figures are in [function](function.rst).
 | flat timing and clock window, sign-off outputs | 3468327 | FAIL: setup -141.3 ps (func SS), hold -24.6 ps (func and shift FF), insertion 878.8 ps, window 212.4 ps | [own-checks](own-checks.rst) |
 | CI dry run 5 | 93467e3 | 12 passed, 0 failed, 20 minutes | [own-checks](own-checks.rst) |
 | power check, sign-off outputs | 3468327 | FAIL: drop at 1.25 x peak 4.16% and 4.24%; idle 9.9% and peak 305.5 mW pass | [own-checks](own-checks.rst) |
-| top ir fed at the bumps, run 12 | b13506b configuration | FAIL: 1.144% (VDD) and 1.014% (VSS) against 1.0%, at the tiles | [top-place](top-place.rst) |
+| top ir fed at the bumps, run 12 | b13506b configuration | FAIL: 1.144% (VDD) and 1.014% (VSS) against 1.0%, at the tiles; the same script with layer groups at half resistance read 6.32 mV (M8, M9, V8), 5.73 mV (M6), 7.55 mV (M7, V6, V7) against 8.01 | [top-place](top-place.rst) |
+| make signoff from a clean checkout, first attempt | bf3b1b3 | stopped by hand 39 minutes in, at the tile's detailed route, to take in b13506b's fixes | [clean-signoff](clean-signoff.rst) |
 | CI dry run 6 | bd6d3f5 | 12 passed, 0 failed, 35 minutes | [own-checks](own-checks.rst) |
 | mutants, first row sum checked | b5073e5 | tile 28/30 and 20/20, top 29/30 and 18/20 | [function](function.rst) |
 | make signoff from a clean checkout | b13506b | 6 passed, 10 failed, 152 minutes: the tile signs off, the top stops at detailed placement | [clean-signoff](clean-signoff.rst) |
