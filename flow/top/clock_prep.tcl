@@ -238,5 +238,14 @@ foreach entry $::gates {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets $clock_nets]
+# CTS_ARGS replaces the flow's own clustering settings: they are passed on
+# here when set. None is set: a diameter of 12 um or sizes of 12 to 20
+# sinks left the worst leaf's estimated clock slew within 10% of the
+# builder's own choice, since that leaf's load was the SRAM (cts.tcl).
+foreach {variable flag} {CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter CTS_CLUSTER_SIZE -sink_clustering_size} {
+  if { [info exists ::env($variable)] && $::env($variable) ne "" } {
+    lappend ::env(CTS_ARGS) $flag $::env($variable)
+  }
+}
 utl::info FLW 992 "Tree builder on [llength $clock_nets] nets."
 detailed_placement

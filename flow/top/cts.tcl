@@ -8,8 +8,13 @@ set dbu [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------
-# Each pin joins the leaf net of the nearest register that shared its
-# clock before the tree was built.
+# Each pin is clocked from the leaf of the nearest register that shared its
+# clock before the tree was built, through a buffer of its own beside the
+# SRAM, driven from the same net as that leaf's buffer, so that the SRAM
+# and the leaf's registers sit at the same depth of the tree. Joined to the
+# leaf net itself, the two pins' 50 fF gave the leaf's far registers
+# 66.6 ps of clock slew at TT against 60 (top run 15).
+set sram_buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm peers
   set sram_box [[$iterm getInst] getBBox]
@@ -29,8 +34,26 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 972 "No register shares the clock of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
   }
   set leaf [[$best findITerm CLK] getNet]
-  $iterm connect $leaf
-  utl::info FLW 973 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName], beside [$best getName]."
+  set leaf_driver [$leaf getFirstOutput]
+  if { $leaf_driver == "NULL" || [[$leaf_driver getInst] findITerm A] == "NULL" } {
+    utl::error FLW 974 "Leaf [$leaf getName] has no buffer to branch from."
+  }
+  set leaf_buffer [$leaf_driver getInst]
+  set source_net [[$leaf_buffer findITerm A] getNet]
+  if { ![dict exists $sram_buffers [$leaf getName]] } {
+    set name clkbuf_sram_[dict size $sram_buffers]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    $buffer setLocation [expr { $pin_x - 4 * $dbu }] $pin_y
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block ${name}_clk]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $sram_net
+    dict set sram_buffers [$leaf getName] $sram_net
+  }
+  set sram_net [dict get $sram_buffers [$leaf getName]]
+  $iterm connect $sram_net
+  utl::info FLW 973 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$sram_net getName], beside [$leaf_buffer getName] of [$best getName]."
 }
 
 # ------------------------------------------------------------

@@ -20,6 +20,12 @@ set rail_pitch 0.54
 set v6_cut_pitch $m7_cut_pitch
 # Cut columns in each M2-to-M7 stack
 set stack_columns 4
+# Cut pitch of the stacks. pdngen rounds it down to a whole number of each
+# on-grid layer's tracks: 78 nm gave V4 cuts on adjacent M5 tracks, 48 nm
+# apart, 24 nm of space against the deck's 34 (V4.S, top run 15). 96 nm
+# puts them on every other M5 track (72 nm of space), V2 and V3 on every
+# other M3 track as before.
+set stack_cut_pitch 0.096
 # Default V8 arrays break the deck's spacing between wide M8 and M9 straps
 set v8_cut_pitch 0.114
 # Only the SRAM's M4 rails need these; 3 mW asks little of them
@@ -60,7 +66,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # and the router left M3 shorts and spacing markers against them in the
 # head and the spine (top run 14). They are kept to a few cuts and put on
 # the routing tracks of the layers that they cross.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $v6_cut_pitch \
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $stack_cut_pitch \
   -max_columns $stack_columns -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
