@@ -197,9 +197,10 @@ deck.
 =================  ======================================  ====================  ==================
 Connection         Where                                   Cuts                  Cut pitch
 =================  ======================================  ====================  ==================
-M2 to M7 stack     each rail under each M7 strap of the    4 in a row on V2,     on the tracks of
-                   die grid and the head-edge strap        V3, V4 and V6, 1 on   M3 and M5, 78 nm
-                                                           V5                    on V6
+M2 to M7 stack     each rail under each M7 strap of the    4 in a row on V2,     96 nm asked, laid
+                   die grid and the head-edge strap        V3, V4 and V6, 1 on   on the tracks: 72
+                                                           V5                    nm on V2 and V3,
+                                                                                 96 nm on V4 and V6
 M6 to M7           each crossing of a tile's or the        4 by 7                78 nm
                    SRAM's M6 strap with an M7 strap of
                    its net
@@ -222,6 +223,16 @@ and the spine (7 M3 shorts and 6 M3 spacing markers), and LVS by trace found
 tracks of M3 to M6, so it is 0.244 um wide on M3, about 7 tracks. Its M5 and
 M6 pads leave room for one cut, so each stack passes through a single V5
 cut.
+
+pdngen lays an on-grid stack's cuts at the asked cut pitch rounded down to
+a whole number of the layer's tracks. At the 78 nm of the V6 arrays, the V4
+cuts (24 nm) fell on adjacent M5 tracks, 48 nm apart, which leaves 24 nm
+against the deck's 34 (V4.S.1-2-3): top run 15's DRC drew 29,405 such
+markers in the stacks of the head and the spine. The stacks now ask for
+96 nm, which puts the V4 cuts on every other M5 track (72 nm of space) and
+the V6 cuts 64 nm apart, and leaves V2 and V3 on every other M3 track
+(72 nm pitch, 54 nm of space) as before. The via definitions were read
+back from the built grid before routing (``VIA45_1_4_96_96_M3_M4_M5_M6``).
 
 9.5 Strap widths from the current
 ---------------------------------

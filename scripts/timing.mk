@@ -136,3 +136,50 @@ timing-dev-views: $(call timing_liberty,SS)
 	DEV_SPEF=$(call timing_dev_spef,$(TIMING_DEV_TOP_DB)) DEV_PARASITICS=flow/top/parasitics.tcl \
 	DEV_OUT=$(TIMING_WORK)/lku DEV_CORNERS="$(TIMING_CORNERS)" DEV_LIBERTY="$(strip $(call timing_liberty,SS))" \
 	$(OPENROAD) -threads $(TIMING_THREADS) -no_init -no_splash -exit scripts/timing_dev_views.tcl
+
+# ------------------------------------------------------------
+# The tile's Liberty view against its netlist
+# ------------------------------------------------------------
+# The top is timed with the tile's Liberty views. At each corner, one session
+# times the tile's sign-off netlist with the sign-off's parasitics and one a
+# wrapper around the view, under the same constraints, and the port slacks
+# are compared bit by bit. It fails when the view is optimistic by more than
+# LIBERTY_OPTIMISM_PS on any bit, or when a session could not be read.
+LIBERTY_WORK         ?= $(TIMING_WORK)/liberty_check
+LIBERTY_VIEW_DIR     ?= build/views/lku_tile
+LIBERTY_CORNERS      ?= SS FF TT
+LIBERTY_OPTIMISM_PS  ?= 5
+LIBERTY_REPORT       ?= $(LIBERTY_WORK)/liberty_check.rpt
+
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+define liberty_session
+$(LIBERTY_WORK)/block_$(1)/ports.tsv: scripts/liberty_check.tcl $(TILE_SIGNOFF_OUT)/layout/final.v \
+        $(TILE_SIGNOFF_OUT)/parasitics/$(1).spef $(call timing_liberty,$(1))
+	@mkdir -p $$(dir $$@)
+	LIB_SIDE=block LIB_CORNER=$(1) LIB_DESIGN=lku_tile LIB_CLOCK=clk LIB_CASE= LIB_OUT=$$(dir $$@) \
+	LIB_LIBERTY="$(strip $(call timing_liberty,$(1)))" LIB_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v \
+	LIB_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$(1).spef LIB_WRAPPER=$(LIBERTY_WORK)/block_$(1)/wrapper.v \
+	$(STA) -no_init -no_splash -threads $(TIMING_THREADS) -exit scripts/liberty_check.tcl \
+	  > $$(dir $$@)session.log 2>&1 || true
+
+$(LIBERTY_WORK)/model_$(1)/ports.tsv: scripts/liberty_check.tcl $(LIBERTY_WORK)/block_$(1)/ports.tsv \
+        $(LIBERTY_VIEW_DIR)/lku_tile_$(call lower,$(1)).lib $(call timing_liberty,$(1))
+	@mkdir -p $$(dir $$@)
+	LIB_SIDE=model LIB_CORNER=$(1) LIB_DESIGN=lku_tile LIB_CLOCK=clk LIB_CASE= LIB_OUT=$$(dir $$@) \
+	LIB_LIBERTY="$(strip $(call timing_liberty,$(1)))" LIB_VIEW=$(LIBERTY_VIEW_DIR)/lku_tile_$(call lower,$(1)).lib \
+	LIB_WRAPPER=$(LIBERTY_WORK)/block_$(1)/wrapper.v \
+	$(STA) -no_init -no_splash -threads $(TIMING_THREADS) -exit scripts/liberty_check.tcl \
+	  > $$(dir $$@)session.log 2>&1 || true
+endef
+
+$(foreach corner,$(LIBERTY_CORNERS),$(eval $(call liberty_session,$(corner))))
+
+.PHONY: tile-liberty-check
+tile-liberty-check: $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_WORK)/model_$(corner)/ports.tsv)
+	@$(PYTHON) scripts/liberty_check.py --work $(LIBERTY_WORK) --corners $(LIBERTY_CORNERS) \
+	    --optimism-ps $(LIBERTY_OPTIMISM_PS) --report $(LIBERTY_REPORT)
+
+.PHONY: tile-liberty-check-bad-inputs
+tile-liberty-check-bad-inputs:
+	@$(PYTHON) tests/timing/liberty_bad_inputs.py --work $(LIBERTY_WORK)/bad_inputs

@@ -175,8 +175,8 @@ The test command, run by continuous integration on every landing:
 
     make ci
 
-It runs the model's tests, the tile schedule check and the tile unit bench,
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+It runs the model's tests, the tile schedule check, the tile unit bench and
+the bad-input test of the tile's Liberty comparison, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 tile's flow through global placement with its placement checks,
 `signoff run --early` and the floorplan and scan rules (with their bad-input
 test), and the top's synthesis with `signoff run --early` on tile views
