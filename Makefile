@@ -16,7 +16,7 @@ TILE_DB_GP   = build/tile_ci/results/asap7/lku_tile/base/3_3_place_gp.odb
 TILE_DB_PL   = build/tile/results/asap7/lku_tile/base/3_place.odb
 TOP_DB_PL    = build/top/results/asap7/lku/base/3_place.odb
 
-.PHONY: ci test model-test unit-test function mutants views tile-views top-views signoff pictures \
+.PHONY: ci test model-test unit-test function mutants views tile-views top-views view-parasitics views-list signoff pictures \
         floorplan-check-tile floorplan-check-top floorplan-check-bad-inputs floorplan-check-bad-inputs-tile \
         floorplan-check-tile-routed floorplan-check-top-routed \
         place signoff-early
@@ -71,6 +71,22 @@ top-views:
 	$(call write_views,lku,$(TOP_ECO),constraints/lku.sdc,$(TOP_FINAL))
 
 views: tile-views top-views
+
+# The hand-off SPEF of each corner is the sign-off's own extraction of that
+# corner, taken once the level's sign-off has run.
+VIEW_SIGNOFF ?= build/signoff
+view-parasitics:
+	for level in lku_tile lku; do \
+	  for corner in SS FF TT; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    cp $(VIEW_SIGNOFF)/$$level/parasitics/$$corner.spef $(VIEW_DIR)/$$level/$${level}_$$lower.spef || exit 1; \
+	  done; \
+	done
+
+# The list of the views with sizes and digests, for the run record
+VIEWS_LIST ?= runs/views-list.txt
+views-list:
+	$(PYTHON) scripts/views_list.py --views $(VIEW_DIR) --levels lku_tile lku --out $(VIEWS_LIST) $(VIEWS_LIST_ARGS)
 
 # ------------------------------------------------------------
 # Layout pictures

@@ -85,6 +85,7 @@ step floorplan_tile     make --no-print-directory floorplan-check-tile-routed
 step floorplan_top      make --no-print-directory floorplan-check-top-routed
 
 wait "$top_signoff"
+step view_parasitics    make --no-print-directory view-parasitics
 
 # ------------------------------------------------------------
 # The checks that read both levels' sign-off outputs
@@ -97,7 +98,8 @@ step power_check        make --no-print-directory power-check
 # Summary
 # ------------------------------------------------------------
 expected="tile_layout tile_views signoff_tile signoff_tile_idle reset_x top_global_route top_layout top_views signoff_top
-          signoff_top_idle scan_shift slvt_share floorplan_tile floorplan_top flat_timing clock_window power_check"
+          signoff_top_idle scan_shift slvt_share floorplan_tile floorplan_top view_parasitics flat_timing clock_window
+          power_check"
 passed=0
 failed=0
 failures=""
