@@ -24,10 +24,13 @@ sign-off leaves open the items of section 10.
 
 ``make views`` writes the hand-off views of both levels from their final
 databases, the ECO's ``6_final`` files, into ``build/views/lku/`` and
-``build/views/lku_tile/``. The chip needs the top's views. The tile's views
-serve a timing run through the top's netlist, in which the eight tiles are
-instances of ``lku_tile``. The following table lists the views of each
-level, with NAME for ``lku`` or ``lku_tile``.
+``build/views/lku_tile/``, and ``make view-parasitics`` adds each corner's
+parasitics from the level's sign-off. ``make signoff`` runs both. The chip
+needs the top's views. The tile's views serve a timing run through the top's
+netlist, in which the eight tiles are instances of ``lku_tile``. The
+following table lists the views of each level, with NAME for ``lku`` or
+``lku_tile``. ``runs/views-list.txt`` lists the files of release 1.0 with
+their sizes and digests, and the commit that built them.
 
 ==============================  ==========================================================
 File                            Contents
@@ -41,27 +44,58 @@ File                            Contents
 ``NAME_ss_clock.txt``, and the  count of flops, and the mean, earliest and latest clock
 same for FF and TT              arrival at their clock pins (section 3)
 ``6_final.v``                   routed netlist, without physical-only cells
-``6_final.spef``                parasitics extracted from the routed layout
-``NAME.sdc``                    the flow's constraints of the level, without the driving
-                                cell
+``NAME_ss.spef``,               parasitics of each corner, as the level's sign-off
+``NAME_ff.spef``,               extracted them (maximum RC at SS, minimum at FF)
+``NAME_tt.spef``
+``6_final.spef``                the flow's own extraction, one corner, which the Liberty
+                                views were written from
+``handoff/NAME_func.sdc``,      stand-alone constraints of each mode, with the port
+``handoff/NAME_shift.sdc``,     reference written out as a named register pin, and of the
+``handoff/NAME.sdc``            flow (both modes' paths at the core clock's period)
+``NAME.sdc``                    the flow's constraints without the driving cell, which the
+                                Liberty views were written with
 ==============================  ==========================================================
 
-The parasitics are one extraction with the platform's rules, which hold a
-single corner, so the same file serves every corner. Sign-off extracts its
-own parasitics at each corner, with maximum RC at SS and minimum RC at FF.
-The constraints view is the flow's file (``constraints/lku.sdc``), which
-clocks ``core_clk`` and leaves the scan controls free, so that it covers the
-paths of both modes at the core clock's period. The two modes as sign-off
-times them are ``constraints/lku_func.sdc`` and ``constraints/lku_shift.sdc``,
-which ``make views`` does not copy.
+The constraints in ``constraints/`` read the sign-off's procedures in
+``/opt/signoff/sdc.tcl``, which choose the register whose clock arrives
+nearest the mean as the reference of the port delays. The hand-off copies
+in ``handoff/`` name that register instead, so that a timing run elsewhere
+needs no procedure of this machine.
 
-The rest of the hand-off is written by the sign-off runs. Each level's
-report is ``build/signoff/lku/report.json`` and
-``build/signoff/lku_tile/report.json``, and the recorded figures are in
-``runs/signoff.csv``. The grid definition is section 9 of the specification.
-The drop at 1.25 times the peak and the idle power come from
-``make power-check``, and the flat timing and clock window through the
-hierarchy from ``make flat-timing`` and ``make clock-window``.
+1.1 The tile's Liberty against its netlist
+------------------------------------------
+
+The top is timed with the tile's Liberty views. ``make tile-liberty-check``
+times each of the tile's 340 port bits twice under the same constraints
+(the clock at its pin, every port delay 0, 20 ps input transition, 4 fF
+loads, the sign-off's derates and uncertainty): once through the tile's
+sign-off netlist with the sign-off's parasitics, and once through a wrapper
+around the view. The difference of the slacks, view minus netlist, is the
+view's optimism. On the views of tile run 7 against its sign-off
+(``build/timing_dev/liberty_check/liberty_check.rpt``):
+
+=======  ======  =================  =====================================================
+Corner   Check   Mean optimism      Largest
+=======  ======  =================  =====================================================
+SS       setup   +12.5 ps           +48.2 ps at ``scan_en`` (input)
+SS       hold    +13.4 ps           +19.0 ps at ``term_data[69]`` (output)
+FF       setup   +8.6 ps            +35.6 ps at ``scan_en`` (input)
+FF       hold    +6.8 ps            +10.5 ps at ``term_data[24]`` (output)
+=======  ======  =================  =====================================================
+
+No bit is more than 2.5 ps pessimistic. Two causes were read from the
+views. First, each output has one clock-to-output table, the late delay,
+which serves the top's hold checks as well, so the top reads hold on paths
+from the tiles' outputs up to 19 ps (SS) and 10.5 ps (FF) better than they
+are. Second, the inputs' setup and hold arcs are timing checks, which the
+top's cell derate does not scale, while the netlist's paths behind them are
+derated; without the derates on both sides the setup optimism falls to a
+mean of 3.7 ps and at most 7.4 ps at SS, and the output hold optimism stays
+(20.0 ps). The top's hold is therefore judged by flat timing through the
+tiles' netlists (``make flat-timing``), and the top's ECO repairs hold to a
+10 ps margin. The check's bound of 5 ps fails on these views, and stays
+listed in section 10.
+
 
 2. Pins and layers
 ==================

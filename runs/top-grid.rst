@@ -101,3 +101,39 @@ stacks had before. The fix to try is the on-grid placement on M3 alone
 (the layer of run 14's markers), or a cut pitch for V4 in the stacks,
 checked by a DRC run on the grid before the next route. LVS by trace
 passed on run 15.
+
+The V4 spacing fix
+------------------
+
+pdngen reads the stacks' ``-cut_pitch`` and rounds it down to a whole
+number of tracks of each on-grid layer. The via definitions read back from
+run 15's grid (the floorplan database's ``2_4_floorplan_pdn.odb``, by a
+scratch script that lists each via's cuts and their spacing) show it::
+
+    VIA45_1_4_78_78_M3_M4_M5_M6 V4 cuts=4 minspace=24   (nm; 24 nm cuts at M5's 48 nm track pitch)
+    VIA34_1_4_78_78_M3_M4_M5_M6 V3 cuts=4 minspace=54   (M3's 36 nm tracks, every other one)
+    VIA23_1_4_78_78_M3_M4_M5_M6 V2 cuts=4 minspace=54
+
+The 78 nm asked for fell to one M5 track (48 nm) for V4 and to two M3
+tracks (72 nm) for V2 and V3. The stacks now ask for 96 nm
+(``stack_cut_pitch`` in ``flow/top/pdn.tcl``, commit 8b32ede), which is two
+M5 tracks and still two M3 tracks. The grid rebuilt from run 15's floorplan
+with it (the flow's ``2_4_floorplan_pdn`` step in a scratch work folder)
+gives::
+
+    VIA45_1_4_96_96_M3_M4_M5_M6 V4 cuts=4 minspace=72
+    VIA34_1_4_96_96_M3_M4_M5_M6 V3 cuts=4 minspace=54
+    VIA23_1_4_96_96_M3_M4_M5_M6 V2 cuts=4 minspace=54
+    via6_7_544_54_1_4_96_96     V6 cuts=4 minspace=64
+
+Before routing, both grids were checked with the platform's own KLayout
+deck (``platforms/asap7/drc/asap7.lydrc``, not the sign-off's): each grid
+was written as a DEF with its special nets only, streamed with the
+platform's layer map, cut to x 0 to 60 um (the head and the spine's mouth,
+where run 15's markers began) with only M3 to M7 and V3 to V6 kept, and
+run through the deck. Its hierarchical run counts a marker once a via
+cell. Run 15's grid gave 3 of ``V4.S.1-2-3``, the new grid none. Both gave
+the same 41 markers of width and enclosure rules at the cut's edges and on
+the layers left out (``M4.W.3``, ``V4.M5.AUX.2``, ``V5.M6.AUX.2``,
+``V6.M7.AUX.2``), which the sign-off's DRC of run 15 did not report on the
+whole layout. The sign-off's DRC of the clean run is the check of the fix.
