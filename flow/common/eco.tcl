@@ -116,14 +116,16 @@ utl::info FLW 981 "Buffered $buffered scan output ports."
 # detours long nets in the head and the spine, so a few inputs end over the
 # Liberty slew limit on the extracted wires (62 pins at SS, top run 14).
 # Buffers go in on the extracted parasitics and are routed below.
+# The incremental global route plans only the nets that change after it
+# starts: begun after the repair, it left the repair's new nets without
+# guides, and the detailed route left 13 of them unrouted (clean run of
+# 8b32ede, seen only in the sign-off's parasitics check). It starts first.
 set design_buffers 0
 if { [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] && $::env(ECO_REPAIR_DESIGN) } {
+  start_reroute
   set design_before [llength [$block getInsts]]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
   set design_buffers [expr { [llength [$block getInsts]] - $design_before }]
-  if { $design_buffers > 0 || [llength [$block getInsts]] != $design_before } {
-    start_reroute
-  }
 }
 utl::info FLW 989 "$design_buffers buffers from slew and capacitance repair."
 
@@ -237,6 +239,24 @@ if { $::reroute } {
   pin_access
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 1
+
+  # Every signal net with more than one pin must be routed.
+  set unrouted {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] == "NULL" } {
+      lappend unrouted [$net getName]
+    }
+  }
+  if { [llength $unrouted] > 0 } {
+    utl::error FLW 985 "[llength $unrouted] nets are not routed after the ECO's route: [lrange $unrouted 0 9]"
+  }
+  utl::info FLW 986 "Every signal net is routed."
 
   filler_placement $::env(FILL_CELLS)
   global_connect
