@@ -6,20 +6,20 @@ lku,bench_multiplier_issue_share,0.888
 lku,bench_peak_end_ns,4213.5
 lku,bench_peak_start_ns,1653.5
 lku,bench_tile_multipliers,3
-lku,cell_area_um2,4777.17
+lku,cell_area_um2,4708.16
 lku,core_area_um2,204919
 lku,die_area_um2,205318
 lku,excepted_endpoints,8
 lku,exceptions,8
-lku,hold_slack_ns,-0.039785
+lku,hold_slack_ns,-0.007957
 lku,max_delays_ns,1
 lku,period_ns,1
-lku,power_mw,298.991
+lku,power_mw,319.619
 lku,row_rate,5.9208
-lku,setup_slack_ns,-0.017607
-lku,synth_cells,29252
-lku,timed_endpoints,26970
-lku,wire_length_um,449909
+lku,setup_slack_ns,0.005594
+lku,synth_cells,29241
+lku,timed_endpoints,27034
+lku,wire_length_um,441475
 lku_tile,bench_cycles_per_row,1.9736
 lku_tile,bench_idle_end_ns,2130
 lku_tile,bench_idle_start_ns,130
