@@ -16,8 +16,9 @@ carries four engines, each a placement of this block. What is seen at the
 ports is defined in the interface definition, and the design in the
 specification.
 
-The block is not signed off. The tile passes sign-off, and the top's
-sign-off leaves open the items of section 10.
+The block is not signed off. The tile passes sign-off (the release check on
+the databases of the clean run of commit 8b32ede), and the top's sign-off
+leaves open the items of section 10.
 
 1. Block and views
 ==================
@@ -44,8 +45,8 @@ File                            Contents
 ``NAME_ss_clock.txt``, and the  count of flops, and the mean, earliest and latest clock
 same for FF and TT              arrival at their clock pins (section 3)
 ``6_final.v``                   routed netlist, without physical-only cells
-``NAME_ss.spef``,               parasitics of each corner, as the level's sign-off
-``NAME_ff.spef``,               extracted them (maximum RC at SS, minimum at FF)
+``NAME_ss.spef``,               parasitics of each corner, as the level's sign-off wrote
+``NAME_ff.spef``,               them (see below)
 ``NAME_tt.spef``
 ``6_final.spef``                the flow's own extraction, one corner, which the Liberty
                                 views were written from
@@ -55,6 +56,14 @@ same for FF and TT              arrival at their clock pins (section 3)
 ``NAME.sdc``                    the flow's constraints without the driving cell, which the
                                 Liberty views were written with
 ==============================  ==========================================================
+
+The platform's extraction rules hold a single corner. The sign-off writes
+that one extraction under each corner's name, and the three SPEF files of a
+level are equal byte for byte (their digests in ``runs/views-list.txt``
+agree); the flow's ``6_final.spef`` is the flow's own extraction with the
+same rules (at the top it differs from them only in its date line).
+A timing run at SS or FF therefore gets the typical wires, and the corners
+differ only in the cells' Liberty and the derates.
 
 The constraints in ``constraints/`` read the sign-off's procedures in
 ``/opt/signoff/sdc.tcl``, which choose the register whose clock arrives
@@ -71,14 +80,16 @@ times each of the tile's 340 port bits twice under the same constraints
 loads, the sign-off's derates and uncertainty): once through the tile's
 sign-off netlist with the sign-off's parasitics, and once through a wrapper
 around the view. The difference of the slacks, view minus netlist, is the
-view's optimism. On the views of tile run 7 against its sign-off
-(``build/timing_dev/liberty_check/liberty_check.rpt``):
+view's optimism. On the views and the sign-off of the tile of the clean
+``make signoff`` of commit 8b32ede (``runs/excerpts/tile-liberty-check-8b32ede.txt``):
 
 =======  ======  =================  =====================================================
 Corner   Check   Mean optimism      Largest
 =======  ======  =================  =====================================================
 SS       setup   +12.5 ps           +48.2 ps at ``scan_en`` (input)
 SS       hold    +13.4 ps           +19.0 ps at ``term_data[69]`` (output)
+TT       setup   +10.3 ps           +40.4 ps at ``scan_en`` (input)
+TT       hold    +9.1 ps            +13.6 ps at ``term_data[69]`` (output)
 FF       setup   +8.6 ps            +35.6 ps at ``scan_en`` (input)
 FF       hold    +6.8 ps            +10.5 ps at ``term_data[24]`` (output)
 =======  ======  =================  =====================================================
@@ -89,9 +100,9 @@ which serves the top's hold checks as well, so the top reads hold on paths
 from the tiles' outputs up to 19 ps (SS) and 10.5 ps (FF) better than they
 are. Second, the inputs' setup and hold arcs are timing checks, which the
 top's cell derate does not scale, while the netlist's paths behind them are
-derated; without the derates on both sides the setup optimism falls to a
-mean of 3.7 ps and at most 7.4 ps at SS, and the output hold optimism stays
-(20.0 ps). The top's hold is therefore judged by flat timing through the
+derated; without the derates on both sides (a scratch run at SS on the same
+tile) the setup optimism falls to a mean of 3.7 ps and at most 7.4 ps, and
+the output hold optimism stays (20.0 ps). The top's hold is therefore judged by flat timing through the
 tiles' netlists (``make flat-timing``), and the top's ECO repairs hold to a
 10 ps margin. The check's bound of 5 ps fails on these views, and stays
 listed in section 10.
@@ -209,8 +220,10 @@ on the routed parasitics. At the top the count covers the top's own flops,
 since the tiles' flops sit inside their timing models. The flow
 clocks the top's flops, on average, when the tiles' flops are clocked. The
 stream ports' budgets count from the same mean arrival (section 4), so the
-host fabric's registers must be clocked with it. The clean run's figures are
-given in the specification's section 5 once measured.
+host fabric's registers must be clocked with it. The figures of the clean
+run of commit 8b32ede are given in the specification, section 5: at SS the
+top's own flops have a mean arrival of 505.0 ps (473.9 to 534.7 ps), at TT
+414.1 ps and at FF 366.0 ps.
 
 4. Port timing
 ==============
@@ -276,8 +289,8 @@ Item                            Value
 ==============================  ==================================================================
 Chains                          341. Bits 0 to 20 of ``scan_in`` and ``scan_out`` are the top's
                                 own chains, and bit 21 + 40 t + j is chain j of tile t
-Length                          at most 300 flops, and in top run 14 at most 286 on the top's
-                                own chains and 284 in the tile
+Length                          at most 300 flops, and in the clean run of 8b32ede at most 289
+                                on the top's own chains and 284 in the tile
 Shift                           ``scan_en`` and ``test_mode`` high, ``shift_clk`` at 10.0 ns on
                                 ``clk``, one bit a cycle
 Scan flops                      ``SDFHx1`` to ``SDFHx4`` (rising edge), 5,777 in the top and
@@ -326,11 +339,13 @@ The specification holds the static drop within 3% per rail at 1.25 times the
 peak workload's power. It is shared as 1.0% for the tile and 1.0% for the
 top at the workload's power (specification, section 9.3).
 
-At the typical corner, one engine draws 305.4 mW at the peak, with the SRAM
-counted as 3 mW. Its standard cells draw 29.05 mW when idle with the clock
-running, which is 9.9% of their 293.0 mW at the workload. These figures come
-from ``make power-check`` on the sign-off outputs of tile run 6 and top run
-14, and they rest on the SRAM's estimate (section 9).
+At the typical corner, one engine draws 326 mW at the peak, with the SRAM
+counted as 3 mW. Its standard cells draw 31.35 mW when idle with the clock
+running, which is 10.0% of their 313.6 mW at the workload, against 14%. The
+drop at 1.25 times the peak is 1.70% on VDD (tile 0.486%, top 1.213%) and
+1.63% on VSS, against 3%. These figures come from ``make power-check`` in the
+clean run of commit 8b32ede, and they rest on the SRAM's estimate (section
+9).
 
 8. Routing over the block and keep-outs
 =======================================
@@ -384,43 +399,29 @@ model before these figures are final.
 10. Known limits and open items
 ===============================
 
-The block is not signed off. The tile passes sign-off (SIGNOFF PASS on tile
-run 6 after its ECO, repeated from a clean checkout). The top's sign-off on
-top run 14 says SIGNOFF OPEN, with 22 checks passing and every check that
-fails on a row of ``signoff/pending``. Since run 14 the clock plan, the top's power
-grid and the top's ECO, which now places hold buffers, have changed. The
-figures below are those of run 14, and the next full run gives new ones.
-The following table lists the open items with their keys in
-``signoff/pending``.
+The block is not signed off. The clean run of commit 8b32ede built both
+levels and the views of release 1.0. The tile passes: its release check on
+that run's databases says SIGNOFF PASS with 28 checks. The top's sign-off
+fails on the items below, which have their keys in ``signoff/pending``. All
+other checks of the top pass, among them DRC, the drop, slews, clock-pin
+slew, port skew, setup, bench, mutants, coverage and equivalence.
 
 ==========================  ===================  ====================================================
-Item                        Key                  Figure in top run 14
+Item                        Key                  Figure in the clean run of 8b32ede
 ==========================  ===================  ====================================================
-Setup and hold of the top   ``lku:slack``        setup -17.6 ps at SS on one clock-gating check,
-                                                 hold -39.8 ps at FF (168 endpoints, the stream
-                                                 inputs into the decoder's skid registers) and
-                                                 -6.5 ps at TT (39)
-Slew                        ``lku:electrical``   62 pins over 320 ps at SS, worst 437.1 ps
-Clocks                      ``lku:clocks``       port skew 94.8 ps at SS against 50 ps, and
-                                                 clock-pin slew 141.5 ps at TT against 60 ps (9 of
-                                                 5,779 pins)
-Routing                     ``lku:routing``      13 router markers on M3 against the grid's via
-                                                 stacks (specification, section 9.4)
-LVS                         ``lku:lvs``          2 shorts by trace at those markers
-Static drop of the top      ``lku:ir``           VDD 1.144% (8.01 mV) and VSS 1.067% (7.47 mV)
-                                                 against 1.0%. The changed grid read 0.86% on both
-                                                 rails in a trial (specification, section 9.6)
-Clock insertion delay       ``clock_insertion``  817.8 ps at SS against 600 ps, with the clock port
-                                                 on the west edge
-Clock arrival window        ``clock_window``     177.7 ps at SS and 151.3 ps at FF against 100 ps
-Flat timing                 ``flat_timing``      setup -30.3 ps at SS in func mode (203 endpoints,
-                                                 ``m_axis_tready`` into the collector) and hold
-                                                 -38.0 ps at FF in both modes. The top's sign-off
-                                                 passes those setup paths, for a reason not yet
-                                                 found
-Drop at 1.25 times the      ``power_check``      top 1.611% on VDD and 1.502% on VSS against its
-peak                                             1.5% share, and with the tile 2.07% and 1.95%,
-                                                 within 3%
+Routing                     ``lku:routing``      13 of 34,955 signal nets open: the ECO's
+                                                 slew-repair buffers' output nets, which its
+                                                 incremental global route gave no guides. The ECO
+                                                 is fixed (commit 2ce042a) and not yet in a sign-off
+LVS by trace                ``lku:lvs``          the same 13 nets open
+Parasitics                  ``lku:parasitics``   the same 13 nets have no parasitics
+Hold of the top             ``lku:slack``        -8.0 ps at FF and -1.4 ps at TT on 1 endpoint, whose
+                                                 input net is one of the 13; setup +5.6 ps at SS
+Flat timing                ``flat_timing``      stops on the 13 drivers without parasitics; hold
+                                                 -8.6 ps at FF on the same endpoint; setup met
+Clock window               ``clock_window``     stops on the same 13 drivers; its figures pass:
+                                                 insertion 555.7 ps (SS), window 64.3 ps (SS) and
+                                                 83.8 ps (FF)
 ==========================  ===================  ====================================================
 
 The following limits have no key in ``signoff/pending``.
@@ -432,20 +433,16 @@ Scan test of the gates      faults in the clock gates' enable logic cannot be de
                             (section 6)
 SRAM                        typical-only abstract model with no layout, so its timing and power
                             are estimates (section 9)
-One clean run               ``make signoff`` has not yet built and signed off both levels from a
-                            clean checkout in one run
-Views of top run 14         written from a layout that sign-off leaves open. They place ``clk`` on
-                            M4 on the west edge, where the previous clock plan put it, and hold no
-                            clock arrival files, which the view script has written since
-Parasitics view             one SPEF from single-corner extraction rules, for every corner
-Constraints view            one file, the flow's constraints, and the mode files stay in
-                            ``constraints/``. Every constraints file reads the sign-off's
-                            procedures in ``/opt/signoff/sdc.tcl`` for the mean clock arrival
-                            that the port delays count from, so a timing run elsewhere must set
-                            that reference itself
+Tile Liberty views          optimistic against the tile's netlist by up to 48.2 ps in setup at an
+                            input and 19.0 ps (SS) or 10.5 ps (FF) in hold at an output (section
+                            1.1); the top's hold is judged by flat timing
+Parasitics views            the three corners' SPEF files are one extraction, since the platform's
+                            rules hold one corner (section 1)
+Top's release check         not run, since the top's sign-off fails
 Supply pins of the          only the strap ends at the outline (section 8)
 abstract
-Surviving mutants           five mutants survive the bench, and a differential simulation of
+Surviving mutants           five mutants survive the bench at the tile and the top, and one more at
+                            the top since the return-gate change; a differential simulation of
                             each found no difference at any port
-Tile size                   65,648 logic cells (tile run 6) against the 25,000-cell estimate
+Tile size                   65,648 logic cells against the 25,000-cell estimate
 ==========================  ==========================================================================

@@ -88,23 +88,29 @@ flop arrival, the tile pins' arrival plus the tile's own mean flop arrival as
 its views state it: a common delay ahead of the region's root until its
 latest branch is there, a delay ahead of each earlier branch, and last a
 delay ahead of each leaf buffer whose flops are still early. The SRAM's
-clock pins join the leaf net of the nearest register of their own gated
-branch. The port delays count from the registers' mean arrival, so the
+clock pins hang on a buffer of their own beside the SRAM, driven from the
+net that drives the leaf buffer of the nearest register of their own gated
+branch, so that they sit at that leaf's depth without loading it (joined to
+the leaf net itself, their 50 fF gave the leaf's far flops 66.6 ps of clock
+slew at TT in top run 15). The port delays count from the registers' mean arrival, so the
 constraints are read again once the delays are in.
 
-The following table gives the clock as measured on tile run 7 and top run
-15 (routed and extracted, the views' mean flop arrival and the flat clock
-window). The chip's clock tree balances the block to the mean flop arrival
-of the top's own flops, which the top's views state for each corner.
+The following table gives the clock as measured in the clean run of commit
+8b32ede (routed and extracted: the views' mean flop arrival, and the flat
+clock window of ``make clock-window``, whose check in that run stopped on the
+13 nets that the ECO left without wires; the figures are those it computed). The chip's clock tree balances the
+block to the mean flop arrival of the top's own flops, which the top's views
+state for each corner.
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
 Tile, mean flop arrival from its pin   240.1 ps    190.3 ps    165.3 ps
 Tile, first to last flop               34.0 ps     33.3 ps     35.6 ps
-Top's own flops, mean arrival          505.5 ps    414.3 ps    365.9 ps
-Latest flop, flat, from ``clk``        555.3 ps    n/a         409.0 ps
-Arrival window, flat                   54.5 ps     n/a         75.4 ps
+Top's own flops, mean arrival          505.0 ps    414.1 ps    366.0 ps
+Top's own flops, first to last         60.8 ps     72.2 ps     83.5 ps
+Latest flop, flat, from ``clk``        555.7 ps    n/a         410.3 ps
+Arrival window, flat                   64.3 ps     n/a         83.8 ps
 =====================================  ==========  ==========  ==========
 
 6. Reset

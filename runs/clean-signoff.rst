@@ -144,3 +144,123 @@ power-check rows removed), and wrote ``runs/signoff.csv`` (39 minutes, drc
 Every check that fails is on the pending list, each with its figure. The
 lock check had no locked limits to compare with in that clone; in the
 project's own working copy ``signoff run --only lock`` passes.
+
+4. Clean run of commit 8b32ede
+------------------------------
+
+``make signoff`` of commit 8b32ede ran in a fresh clone (no ``build/``),
+from 00:55 to 05:54 on 27 December, with no other large job beside its
+detailed routes. Its step lines are in
+``runs/excerpts/make-signoff-8b32ede.txt``, and every sign-off figure is in
+``doc/results.rst``, which ``scripts/results_doc.py`` wrote from that run's
+``build/``. The following table gives the steps.
+
+==================  =======  ==========================================================
+Step                Minutes  Result
+==================  =======  ==========================================================
+tile_layout         113      PASS: synthesis to GDS with the ECO (8 hold buffers)
+tile_views          2        PASS
+signoff_tile        29       SIGNOFF FAIL: 26 passed, ``record`` failed (csv of run 6)
+signoff_tile_idle   14       the idle run's power (PARTIAL, as asked)
+top_global_route    13       PASS: 0 overflow
+top_layout          72       PASS: detailed route, ECO, GDS (13 nets left unrouted)
+top_views           1        PASS
+signoff_top         43       SIGNOFF FAIL: 20 passed (below)
+signoff_top_idle    2        the idle run's power (PARTIAL, as asked)
+reset_x             6        PASS
+scan_shift          2        PASS: tile 40 chains (longest 284), top 341 (longest 289)
+slvt_share          0        PASS: tile 24.7%, top 5.9%
+floorplan_tile      0        PASS: 16 of 16 rules
+floorplan_top       0        PASS: 22 of 22 rules
+flat_timing         36       FAIL: 13 drivers without parasitics; hold -8.6 ps at FF
+clock_window        0        FAIL: 13 drivers without parasitics; the figures pass
+power_check         0        PASS: drop at 1.25 x peak 1.70% and 1.63%, idle 10.0%
+==================  =======  ==========================================================
+
+The run took 299 minutes and ended with 13 steps passed and 4 failed.
+
+The tile rebuilt tile run 7 exactly: the flow's log gives the same SHA-1
+prefixes for its global placement, clock tree and detailed route databases
+(``3798c0162ed9db755f02``, ``7ef006a6b5281aaf259b``,
+``54d0510d11af7739769e``), and its ECO placed the same 8 hold buffers. The
+tile's sign-off passed 26 checks and failed one::
+
+    FAIL  record       19 of 21 items passed, 0 s
+    fail power_mw: 36.953, recorded as 34.485 (within 0.69)
+    fail setup_slack_ns: 0.050868, recorded as 0.025416 (within 0.02)
+
+Commit 8b32ede's ``runs/signoff.csv`` held tile run 6's figures; tile run 7's
+were recorded in commit 3f4e193, and the release check of the tile from
+that commit on this run's databases passed every check
+(``runs/release-1.0.rst``).
+
+The top's layout to global route took 13 minutes (0 overflow; setup
++7.4 ps and hold +10.0 ps in the flow's estimate after repair), and its
+detailed route, ECO and GDS 72: detailed route 32 minutes (0 violations,
+17.4 GB), the ECO 38 (its detailed route 34 minutes, peak 22.0 GB; the
+route's database was written at 03:52 and the ECO's at 04:30). The ECO repaired 32
+slew violations with 39 buffers, placed 164 hold buffers and swapped 192
+cells to a faster threshold flavour, and its route ended with 0 violations.
+The SRAM's clock pins hang on their own buffer beside the histogram's leaf
+buffer (``clkbuf_sram_0``). The top's sign-off (43 minutes, DRC 2,620 s on
+415 of 2,072 windows)::
+
+    SIGNOFF FAIL lku (not signed off): 20 passed; failed: routing, drc, lvs, parasitics, clocks, electrical, levels, record; open: slack
+
+========================  =============================================================
+Check                     What failed
+========================  =============================================================
+routing, lvs              13 of 34,955 signal nets open, e.g. ``net9887``: ``wire9888/Y``
+                          on M1 at (209.773, 260.046) um does not reach ``input530/A``
+parasitics                the same 13 nets have no parasitics at SS, TT and FF
+slack (open)              hold -8.0 ps at FF and -1.4 ps at TT on 1 endpoint,
+                          ``u_spine_2.term_data[88]`` to ``u_spine_2.term_valid/SI``,
+                          whose SI net ``net9859`` is one of the 13
+drc, clocks, electrical   only 'nothing fails under the pending row: remove the row';
+                          the via stacks' V4 spacing, the clock-pin slew (41.0 ps) and
+                          the slews (worst 308.3 ps) pass
+levels                    the tile's report of this run says FAIL (its ``record``)
+record                    the top's rows were run 14's: hold -8.0 against -39.8 ps,
+                          power 319.62 against 298.99 mW, setup +5.6 against -17.6 ps
+========================  =============================================================
+
+The 13 open nets are outputs of the ECO's slew-repair buffers
+(``wire9858`` and the like). The ECO began its incremental global route
+after the repair, and the incremental route plans only nets that change
+after it begins, so those nets got no guides and the detailed route left
+them. A scratch run of the same steps on this run's routed database
+counted the new nets without guides: 15 of 39 with the route begun after
+the repair, 0 of 39 begun before. Commit 2ce042a begins it before, and the
+ECO now stops when a signal net is left unrouted; that test flags these 13
+nets in this run's ECO database and none in the tile's. The top's figures
+of this run were recorded in commit c0edd9d
+(``signoff run --record --only size,placement,routing,power,slack,constrained,exceptions``
+on this run's databases).
+
+The project's checks after the sign-offs::
+
+    flat timing: setup WNS 0.0 ps (func SS), 0 failing endpoints, hold WNS -8.6 ps (func FF), 2 failing endpoints: FAIL (6 reasons)
+    clock window: func SS insertion 555.7 window 64.3 ps; func FF insertion 410.3 window 83.8 ps (limits 600 ps insertion, 100 ps window): FAIL (4 reasons)
+    power-check: peak 326 mW, idle 10.0% of the workload's standard cells (at most 14%), drop at 1.25 x peak VDD 1.70%, VSS 1.63% (at most 3%, workload drops x 1.4076) PASS
+
+Both flat checks stop on the 13 drivers without parasitics, which is what
+they are written to do; the window's own figures are within the limits, and
+flat setup is met (+5.8 ps at SS, ``m_axis_tready`` into the collector).
+The flat hold miss at FF is the top's one endpoint on ``net9859``.
+
+5. The ECO's fix on the clean run's routed database
+---------------------------------------------------
+
+The ECO of commit 2ce042a ran as a scratch flow variant (``eco_fix``) on
+the clean run's routed top database, with the same settings as ``make
+signoff``, on 8 threads beside the end of that run (about 37 minutes to its GDS).
+It placed the same 39 slew and 164 hold buffers and 192 swaps, and its
+route ended with 0 violations::
+
+    [INFO FLW-0989] 39 buffers from slew and capacitance repair.
+    [INFO FLW-0988] 164 hold buffers.
+    [INFO FLW-0986] Every signal net is routed.
+
+The scratch count of unrouted signal nets gives 0 on its database and 13 on
+the clean run's. It was not signed off: the next clean run signs off this
+ECO.

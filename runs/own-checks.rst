@@ -318,3 +318,26 @@ run: it needs the idle runs of both levels, which were not made.
 CI dry run 8, on a fresh clone of af619ac with an empty HOME::
 
     ci: 13 passed, 0 failed, 613 s
+
+Sixth pass: the clean run of 8b32ede
+------------------------------------
+
+Every own check ran inside ``make signoff`` of commit 8b32ede from a clean
+checkout; the figures and lines are in ``runs/clean-signoff.rst``, section
+4. Reset-x, scan shift (tile 40 chains, top 341), SLVT share (tile 24.7%,
+top 5.9%), the floorplan and scan rules (16 of 16, 22 of 22) and the power
+check (drop at 1.25 x peak 1.70% and 1.63%, idle 10.0%) pass. Flat timing
+and the clock window fail on the 13 nets that the ECO left unrouted
+(13 drivers without parasitics in each session), which is the case they
+were written to stop on; their figures are flat setup met (+5.8 ps), hold
+-8.6 ps at FF on one endpoint on such a net, insertion 555.7 ps (SS) and
+410.3 ps (FF), window 64.3 ps (SS) and 83.8 ps (FF).
+
+The tile's Liberty against its netlist (``make tile-liberty-check``, new)
+ran on that run's tile views and sign-off outputs, from commit 3f4e193, and
+fails its 5 ps bound: the view is optimistic on every port bit (setup mean
+12.5 ps at SS, at most 48.2 ps at ``scan_en``; output hold at most 19.0 ps
+at SS and 10.5 ps at FF), as ``runs/excerpts/tile-liberty-check-8b32ede.txt``
+and the integration notes, section 1.1, give. Its bad-input test
+(``make tile-liberty-check-bad-inputs``, in CI) passes the good tables and
+fails each of 7 broken ones with its own message.

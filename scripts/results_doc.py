@@ -162,7 +162,7 @@ def main():
     add("3. Clocks")
     add("---------")
     add("")
-    add("Mean flop clock arrival from the level's clock pin (ns), skew, port skew and clock-pin slew,")
+    add("Mean flop clock arrival from the level's clock pin, skew, port skew and clock-pin slew, in ps,")
     add("from each level's sign-off report (check 'clocks').")
     add("")
     rows = []
@@ -230,6 +230,10 @@ def main():
         rows.append([label, f"{figure(work, 'power_mw'):.2f}", f"{figure(work, 'leakage_power_mw'):.3f}",
                      f"{figure(idle, 'power_mw'):.2f}", f"{figure(idle, 'leakage_power_mw'):.3f}"])
     out.extend(table(["Level", "Workload mW", "of it leakage", "Idle mW", "of it leakage"], rows))
+    add("")
+    add("The top's sign-off counts each tile with the power of the tile's own workload run, in its")
+    add("idle run too; the engine's idle share against the limit of 14% is that of ``make")
+    add("power-check`` (section 4), which takes each tile's idle run.")
     add("")
 
     # ------------------------------------------------------------

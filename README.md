@@ -11,71 +11,71 @@ multipliers each) in two mirrored rows about a central spine, and a top level
 (`lku`) with the stream interfaces, the multiplicity histogram in one SRAM and
 the in-order collector in the west head.
 
-![Routed top level: eight tiles (as their abstracts), the spine, the channels and the west head](runs/top_route.png)
+![Routed top level of the clean run of 8b32ede: eight tiles (as their abstracts), the spine, the channels, the west head and the clock trunk](runs/top_route.png)
 
-The design is **not signed off**. The last full sign-off of both levels
-is that of tile run 6 (SIGNOFF PASS) and top run 14 (SIGNOFF OPEN, 22
-passed), recorded in `runs/signoff.csv`. Both levels were then rebuilt with
-a new clock plan and a new top grid: tile run 7 (the clock tree now 239.8 ps
-mean and 31.6 ps across the flops) and top run 15 (clock port on the north
-edge, the top's registers balanced off the trunk, narrow via stacks, denser
-M7 over the tiles). Their sign-offs ran without the function, project and
-(at the tile) logic groups, for time: the tile's 17 checks pass; at the
-top, routing and LVS by trace are clean, the drop is 0.862% and 0.836%
-against 1.0%, setup is met, the port skew is 10.0 ps and the flat clock
-window 54.5 ps at SS and 75.4 ps at FF, while hold at FF (-5.4 ps on 8
-endpoints), 17 slews and 2 clock-pin slews are open, because that run's ECO
-was made without its hold buffers and slew repair, and DRC fails on the
-V4 cut spacing in the grid's new via stacks. Each miss
-is a row of `signoff/pending` with its figure. A single `make signoff` of
-one commit from a clean checkout has not been run on these flows. The RTL
-is frozen, with three changes after freeze that reports called for
-([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
+The design is **not signed off**. One `make signoff` of commit 8b32ede ran
+from a clean checkout (299 minutes, [runs/clean-signoff.rst](runs/clean-signoff.rst),
+section 4). The tile rebuilt tile run 7 exactly; its sign-off passed 26 checks
+and failed only `record`, because that commit's `runs/signoff.csv` still held
+tile run 6's figures. With the tile's figures recorded (commit 3f4e193),
+`signoff run --release` on that run's tile databases says **SIGNOFF PASS**
+(28 checks). The top's sign-off fails: the ECO's incremental route left 13
+nets of its slew-repair buffers unrouted (routing, LVS by trace and
+parasitics fail on them, and one hold check on one of them misses by 8.0 ps
+at FF); its other failures are three pending rows to remove (DRC, clocks,
+electrical, which now pass), `levels` (the tile's report of that run says
+FAIL, for `record`) and `record` (the top's rows were those of run 14).
+Everything else passes at the top: setup (+5.6 ps at SS), DRC with the
+fixed via stacks, drop (0.862%), slews, clock-pin slew (41.0 ps), port skew,
+bench on the final netlist, mutants, coverage, equivalence; the power check
+passes (drop at 1.25 x peak 1.70% and 1.63%, idle 10.0%), while flat timing
+and the clock window stop on the 13 nets without parasitics (their figures:
+flat setup met, clock insertion 555.7 ps and window 64.3 ps at SS). The ECO's route
+is fixed (commit 2ce042a) and the top's figures of this run are recorded;
+the next clean run is the check of both.
+
+Release 1.0 is the hand-off of that clean run's databases: its views are
+listed with sizes and digests in [runs/views-list.txt](runs/views-list.txt),
+its results are in [doc/results.rst](doc/results.rst), and its release
+check is in [runs/release-1.0.rst](runs/release-1.0.rst) (the tile's passes;
+the top's was not run, since its sign-off fails). The release 1.0 documents
+land in the commit that carries this README.
 
 ## Targets and results
 
-The following table compares each target with the latest measured figure and
-names the run and the commit that produced it. Tile run 7 is the tile of
-commit 6cda284 (RTL of d2e7e26, unchanged), and top run 15 the top of
-commit 780bbc4 (RTL of 33c8297) on tile run 7's views, both built in the
-working checkout with the make targets that `make signoff` calls; top run
-15's ECO was run with `TOP_ECO_HOLD_MARGIN=-1000 TOP_ECO_REPAIR_DESIGN=0`
-(threshold swaps only). "Tile sign-off 7" is `signoff run
-signoff/lku_tile.toml --only lock,layout,decks,timing,goals` on tile run 7,
-and "top sign-off 15" `signoff run signoff/lku.toml --only
-lock,logic,layout,timing,goals` and `--only decks` on top run 15; neither
-was recorded. Figures that only the last full sign-offs (tile run 6, top
-run 14) measured say so. The runs are described in [runs/](runs/README.md).
+Each figure comes from the clean run of commit 8b32ede ("clean run") unless
+the row says otherwise; the tile's release check ran from commit 3f4e193 on
+that run's databases. The runs are described in [runs/](runs/README.md), and
+every sign-off figure of the clean run is in [doc/results.rst](doc/results.rst).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload` on the RTL (CI dry run 7; the top's bench with the changed return gates) | bd6e255, 33c8297 |
-| Bench, both levels | every run passes | 12 of 12 runs pass on the RTL (both levels, CI dry run 7); on the final netlists of tile run 6 and top run 14 (gatesim); not run on the netlists of tile run 7 and top run 15 | CI dry run 7; last full sign-offs | bd6e255; d2e7e26 (tile), 08b6baa (top) |
-| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 93.3% (28 of 30) and 90.0% (18 of 20); survivors listed under Status | `signoff run --only mutants` (tile), top function run after the return-gate change | b5073e5 (tile), 33c8297 (top) |
-| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | last tile sign-off; top function run after the return-gate change | d2e7e26 (tile), 33c8297 (top) |
-| Setup, SS, tile | no violation | +50.9 ps | tile sign-off 7 | 6cda284 |
-| Hold, FF, tile | no violation | +3.7 ps (after the ECO's 8 hold buffers) | tile sign-off 7 | 6cda284 |
-| Setup and hold, top | no violation | setup +12.8 ps at SS; hold -5.4 ps at FF (8 endpoints, scan inputs of the collector's term buffer; no hold buffers in this run's ECO), +13.6 ps at TT | top sign-off 15 | 780bbc4 |
-| Flat timing through the hierarchy | no violation | setup met at SS in both modes (+13.1 ps); hold -6.2 ps at FF in both modes (9 endpoints each, the same scan inputs as the top's sign-off) | `make flat-timing` on sign-offs 7 and 15 | 6cda284 (tile), 780bbc4 (top) |
-| Clock insertion delay | at most 600 ps at SS | flat 555.3 ps at SS, 409.0 ps at FF; tile alone 239.8 ps mean | `make clock-window` on sign-offs 7 and 15; tile sign-off 7 | 6cda284 (tile), 780bbc4 (top) |
-| Clock arrival window, flat | at most 100 ps | 54.5 ps at SS, 75.4 ps at FF; tile alone 31.6 ps skew; port skew at the top 10.0 ps | `make clock-window`; sign-offs 7 and 15 | 6cda284 (tile), 780bbc4 (top) |
-| Clock-pin slew at typical | at most 60 ps | tile 27.7 ps; top 66.6 ps at ``u_histogram.c_read[46]`` (2 of 5,795 pins over) | tile sign-off 7, top sign-off 15 | 6cda284 (tile), 780bbc4 (top) |
-| SLVT share of cells | at most 35% at each level | tile 24.7%, top 5.9% (final databases) | `make slvt-share` on tile run 7 and top run 15 | 6cda284 (tile), 780bbc4 (top) |
-| Scan chain length | at most 300 flops | floorplan and scan rules pass on both routed databases (16 of 16 and 22 of 22 rules) | `make floorplan-check-tile-routed`, `floorplan-check-top-routed` on tile run 7 and top run 15 | 6cda284 (tile), 780bbc4 (top) |
-| Scan shift through every chain | every chain shifts | tile 40 chains (longest 284) and top 341 chains (longest 289) shift on the final netlists | `make scan-shift` on tile run 7 and top run 15 | 6cda284 (tile), 780bbc4 (top) |
-| No control output unknown after reset | none | none: tile RTL, top RTL and tile run 7's final netlist pass | `make reset-x` | 6cda284 (tile), 33c8297 (top RTL) |
-| Static IR drop, tile at the workload | at most 1.0% | 0.345% (2.42 mV) | tile sign-off 7 | 6cda284 |
-| Static IR drop, top at the workload | at most 1.0% | VDD 0.862% (6.03 mV, at tile 3), VSS 0.836% (5.85 mV, at tile 4), fed at the bumps | top sign-off 15 | 780bbc4 |
-| Static IR drop per rail at 1.25 x peak | at most 3% | last measured on tile run 6 and top run 14 with the corrected rule (x 384/341 x 1.25): VDD 2.07%, VSS 1.95%, the top over its 1.5% share (1.611%); from tile run 7 and top run 15's drops the same rule gives VDD 0.486% + 1.213% = 1.70%, but the check needs the idle runs, which were not made | `make power-check` (run 14); arithmetic on sign-off 7 and 15 | 047e3a7 |
-| Tile power at the workload | estimate 40 mW in the grid design | 36.95 mW (clock 11.41 mW); idle run not made on run 7 (run 6: 2.88 mW) | tile sign-off 7 | 6cda284 |
-| Idle standard-cell power | at most 14% of the workload's | 9.9% (29.05 of 293.0 mW) on run 14; not measured on run 15 | `make power-check` | 08b6baa |
-| DRC, LVS by trace and routing, tile | clean | 0 DRC violations, 0 router markers, LVS by trace passes | tile sign-off 7 | 6cda284 |
-| DRC, LVS by trace and routing, top | clean | 0 router markers, 0 shorts, 0 opens; LVS by trace passes; DRC fails: 29,405 markers of V4.S.1-2-3 in the grid's via stacks (415 of 2,072 windows drawn) | top sign-off 15 (decks) | 780bbc4 |
-| Equivalence with the synthesized netlist | every point | tile 5 of 5 (run 6), top 6 of 6 items and the RTL check pass on run 15 | last tile sign-off, top sign-off 15 | d2e7e26 (tile), 780bbc4 (top) |
-| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | both written, with stand-alone SDCs for each mode and the mean flop arrival at each corner: tile 240.1 ps at SS (220.5 to 254.5), top's own flops 505.5 ps at SS (482.7 to 534.3) | `make tile-views`, `make top-views` on tile run 7 and top run 15 | 6cda284 (tile), 780bbc4 (top) |
-| Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 72,781 placed, 10,944 um2 at 51.3%, outline 22,094 um2 (goal at most 22,100) | tile sign-off 7 | 6cda284 |
-| Outline, die area goals | tile at most 22,100 um2, top at most 206,000 um2 | tile 22,094 um2, top 205,318 um2 (goal items pass; the top's row-rate goal could not be judged, since that run left out the bench) | tile sign-off 7, top sign-off 15 | 6cda284 (tile), 780bbc4 (top) |
-| Top power at the workload | (the drop's input) | 319.6 mW, of which the tiles and SRAM 301.6 mW (run 14: 299.0 mW; each tile's clock tree now 2.5 mW more) | top sign-off 15 | 780bbc4 |
+| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both levels' sign-offs | 8b32ede |
+| Bench, both levels | every run passes | 15 of 15 bench items on the RTL and 24 of 24 gate-level items on the final netlists, at each level | clean run (tile: release check) | 8b32ede, 3f4e193 |
+| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 93.3% (28 of 30) and 90.0% (18 of 20); survivors listed under Status | clean run (tile: release check) | 8b32ede, 3f4e193 |
+| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | clean run | 8b32ede |
+| Setup and hold, tile | no violation | setup +50.9 ps at SS, hold +3.7 ps at FF (after the ECO's 8 hold buffers) | clean run | 8b32ede |
+| Setup and hold, top | no violation | setup +5.6 ps at SS; hold -8.0 ps at FF and -1.4 ps at TT on 1 endpoint, whose input net is one of the 13 unrouted nets (timed without its wire) | clean run | 8b32ede |
+| Flat timing through the hierarchy | no violation | setup met in both modes (+5.8 ps at SS); hold -8.6 ps at FF on 1 endpoint (the net left unrouted); the check fails on the 13 drivers without parasitics | `make flat-timing` in the clean run | 8b32ede |
+| Clock insertion delay | at most 600 ps at SS | flat 555.7 ps at SS, 410.3 ps at FF; tile alone 239.8 ps mean | `make clock-window` in the clean run | 8b32ede |
+| Clock arrival window, flat | at most 100 ps | 64.3 ps at SS, 83.8 ps at FF (the check fails only on the 13 drivers without parasitics); port skew at the top 16.8 ps at SS | `make clock-window`; top sign-off | 8b32ede |
+| Clock-pin slew at typical | at most 60 ps | tile 27.7 ps; top 41.0 ps (the SRAM's clock pins now on a buffer of their own) | clean run | 8b32ede |
+| Slew at SS | at most 320 ps | tile: every pin within; top: 0 pins over, worst 308.3 ps (the ECO's 39 slew buffers) | clean run | 8b32ede |
+| SLVT share of cells | at most 35% at each level | tile 24.7%, top 5.9% | `make slvt-share` in the clean run | 8b32ede |
+| Scan chain length and rules | at most 300 flops | floorplan and scan rules pass on both routed databases (16 of 16, 22 of 22) | clean run | 8b32ede |
+| Scan shift through every chain | every chain shifts | tile 40 chains (longest 284), top 341 chains (longest 289) | `make scan-shift` in the clean run | 8b32ede |
+| No control output unknown after reset | none | none: tile RTL, top RTL and the tile's final netlist | `make reset-x` in the clean run | 8b32ede |
+| Static IR drop at the workload | at most 1.0% a level | tile 0.345% (VDD) and 0.324% (VSS); top 0.862% (6.03 mV, at tile 3) and 0.836% (5.85 mV, at tile 4), fed at the bumps | clean run | 8b32ede |
+| Static IR drop per rail at 1.25 x peak | at most 3% | VDD 1.70% (tile 0.486% + top 1.213%), VSS 1.63%: workload drops x 384/341 x 1.25; each level within its 1.5% | `make power-check` in the clean run | 8b32ede |
+| Idle standard-cell power | at most 14% of the workload's | 10.0% (31.35 of 313.6 mW); peak 326 mW with the SRAM at 3 mW | `make power-check` in the clean run | 8b32ede |
+| Power at the workload | (the drop's input) | tile 36.95 mW; top 319.6 mW with the tiles and the SRAM | clean run | 8b32ede |
+| DRC, LVS by trace and routing, tile | clean | DRC, LVS by trace and routing pass | clean run | 8b32ede |
+| DRC, LVS by trace and routing, top | clean | DRC passes (415 of 2,072 windows drawn; the V4 spacing markers of run 15 are gone); routing and LVS by trace fail on the 13 unrouted nets | clean run | 8b32ede |
+| Equivalence with the synthesized netlist | every point | tile 5 of 5 items, top 6 of 6 items; the RTL check passes at both levels | clean run | 8b32ede |
+| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | 34 files, 1.15 GB ([runs/views-list.txt](runs/views-list.txt)); the three SPEF files of a level are one extraction, since the platform's rules hold one corner | clean run, `make view-parasitics` of 3f4e193 | 8b32ede |
+| Tile Liberty against the tile's netlist | (stated) | the view is optimistic on every port bit: setup mean 12.5 ps, at most 48.2 ps (``scan_en``) at SS; output hold at most 19.0 ps at SS and 10.5 ps at FF (one clock-to-output table serves both checks); `make tile-liberty-check` fails its 5 ps bound | `make tile-liberty-check` on the clean run's tile | 8b32ede, 3f4e193 |
+| Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 72,781 placed, 10,944 um2 at 51.3% | clean run | 8b32ede |
+| Outline, die area goals | tile at most 22,100 um2, top at most 206,000 um2 | tile 22,094 um2, top 205,318 um2; goals pass | clean run | 8b32ede |
 
 ## Status
 
@@ -84,54 +84,42 @@ Closed: the specification and interface definition, the review tables
 both levels with its three changes after freeze, the self-checking bench,
 constraints by mode for both levels, synthesis with scan flops and root
 clock gates, floorplans and power grids designed from the data flow and
-the bump array, both levels through routing, ECO, GDS and hand-off views,
-the integration notes, and the project's own checks, each seen to fail on
-a bad input. Since the last full sign-off: the clock port moved to the
-north edge and the clock plan was rebuilt at both levels, the tile's tree
-meets its 250 ps and 40 ps, the top's router markers and shorts are gone
-(narrow via stacks on the routing grid), the top's drop is within 1.0%
-(denser M7 over the tiles, a VSS strap on the head's east edge), the
-return gates' setup miss is removed in the RTL, the port skew passes, the
-power check follows the specification's slots / filled, the flat timing
-takes its port reference as sign-off does, CI takes 11 to 12 minutes, and
-the pictures show the units
-([runs/clock-plan.rst](runs/clock-plan.rst),
+the bump array, both levels through routing, ECO, GDS and hand-off views
+from one clean run, the integration notes, and the project's own checks,
+each seen to fail on a bad input. The tile is signed off by the release
+check on the clean run's databases. At the top, since the last full
+sign-off: the clock plan, the port skew, the drop, the slews, the
+clock-pin slew, the router markers and the via stacks' DRC all pass in the
+clean run ([runs/clock-plan.rst](runs/clock-plan.rst),
 [runs/top-grid.rst](runs/top-grid.rst),
 [runs/tile-route.rst](runs/tile-route.rst),
 [runs/top-place.rst](runs/top-place.rst),
+[runs/clean-signoff.rst](runs/clean-signoff.rst),
 [runs/own-checks.rst](runs/own-checks.rst)).
 
-Open (each miss has its row and figure in `signoff/pending`):
+Open (each sign-off miss has its row and figure in `signoff/pending`):
 
-- Not signed off: no `make signoff` of one commit from a clean checkout has
-  run on these flows. Tile run 7 and top run 15 were built in the working
-  checkout, and their sign-offs left out the function checks (bench on the
-  final netlists, coverage, mutants), the project checks, the idle runs
-  and, at the tile, the logic checks, for time.
-- Top run 15's ECO was run without new cells, so hold misses at FF on 8
-  scan inputs (-5.4 ps), 17 slews over 320 ps and 2 clock-pin slews at TT
-  (66.6 ps) stand. The ECO with hold buffers and slew repair, run on the
-  same routed database as a trial (flow variant ``eco_hold``), placed 126
-  hold and 35 slew buffers and routed them to no violation in 46 minutes
-  ([runs/top-place.rst](runs/top-place.rst)); its database was not signed
-  off. Its incremental detailed route, like the tile's, redoes most of the
-  route, which `make signoff`'s time must allow for.
-- The power check (drop at 1.25 x peak and idle power) was not run on
-  tile run 7 and top run 15, since their idle runs were not made; its last
-  result, on tile run 6 and top run 14 with the corrected rule, fails on the
-  top's share.
-- Flat timing and the clock window, scan shift, the four-state reset, the
-  SLVT share and the floorplan and scan rules were run on tile run 7 and top
-  run 15 (figures in the table); the bench on their final netlists was not.
-- ECO of the top: the DRT-heavy incremental route and the hand-off SDC per
-  mode are new and have been run once each.
-- DRC at the top: the grid's M2-to-M7 stacks, now four cuts wide and put
-  on the routing tracks of M3 to M6, break the V4 cut spacing (29,405
-  markers of V4.S.1-2-3 in the 415 windows drawn; run 14's stacks, seven
-  cuts off the grid, had none). The likely cause is the on-grid placement
-  of the V4 cuts on M5's 48 nm tracks; keeping only M3 on the grid, or a
-  V4 cut pitch for the stacks, is the fix to try, with a DRC run of the
-  grid before routing ([runs/top-grid.rst](runs/top-grid.rst)).
+- Not signed off at the top. The ECO began its incremental global route
+  after the slew repair, so the repair's new nets had no guides and 13 of
+  them were left unrouted; the top's routing, LVS by trace and parasitics
+  checks fail on them, and flat timing stops on their 13 drivers without
+  parasitics. The ECO now starts the incremental route before the repair
+  and fails when a signal net is left unrouted (commit 2ce042a); a scratch
+  run showed 15 of 39 new nets without guides in the old order and none in
+  the new. The fixed ECO, run as a scratch variant on the clean run's routed
+  database, placed the same buffers and left every signal net routed, with 0
+  router violations; it was not signed off.
+- The top's `record` and `levels` failed in the clean run on figures that
+  commit 8b32ede had not recorded; both levels' rows are now recorded from
+  that run (tile from tile run 7, which it rebuilt exactly).
+- `make signoff` does not yet run `view-parasitics` in the clean run of
+  8b32ede; it was added to the script after (commit 1470af5) and run by
+  hand on that run's outputs.
+- The tile's Liberty views are optimistic against the tile's netlist (row
+  above): the top's hold is judged by flat timing through the tiles'
+  netlists, and the top's ECO repairs hold with a 10 ps margin.
+- The top's release check (`signoff run --release`) was not run, since the
+  top's sign-off fails.
 - The review's row C6: the gates' test enables are driven by
   ``test_mode``, so scan cannot detect faults on the enable logic (a known
   limit, [doc/design_review.rst](doc/design_review.rst)).
@@ -185,12 +173,11 @@ and 4 threads); a fresh clone with an empty HOME took 11 minutes
 ([runs/own-checks.rst](runs/own-checks.rst), fourth pass). The top's mutant
 proofs need about 21 GB of free memory.
 
-The full sign-off, from a clean checkout, takes about 5 hours on 15 cores
-with 47 GB of memory, as estimated from the steps of tile run 7 and top run
-15 (the tile to its views about 2 hours, the top to global route 30
-minutes, its detailed route 37 minutes and ECO route 46 minutes, the top's
-sign-off 45 minutes and the checks after it about 40); the detailed routes
-peak at 20 to 26 GB:
+The full sign-off, from a clean checkout, took 299 minutes on 15 cores with
+47 GB of memory in the clean run of 8b32ede (the tile to its views 115
+minutes, the top to global route 13 beside the tile's sign-off of 29, the
+top's detailed route, ECO and GDS 72, the top's sign-off 43 and the flat
+checks after it 36); the detailed routes peak at 22 to 25 GB:
 
     make signoff
 
@@ -208,12 +195,26 @@ steps. Every check that the project writes has a bad-input test (`make
 timing-bad-inputs`, `power-check-bad-inputs`, `slvt-share-bad-inputs`,
 `scan-shift-bad-input`, `reset-x-bad-input`, `floorplan-check-bad-inputs`).
 
-The hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, the
-flow's SDC and a stand-alone hand-off SDC, and the mean flop arrival at each
-corner) of both levels go to `build/views/`; the integration notes
-([doc/integration.rst](doc/integration.rst)) say how to use them:
+The hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF of
+each corner, the flow's SDC and a stand-alone hand-off SDC for each mode,
+and the mean flop arrival at each corner) of both levels go to
+`build/views/`; the integration notes
+([doc/integration.rst](doc/integration.rst)) say how to use them. `make
+signoff` writes them; by hand, `make views` writes them from the final
+databases and `make view-parasitics` adds each corner's SPEF from the
+sign-offs. `make views-list` writes the list of the views with sizes and
+digests ([runs/views-list.txt](runs/views-list.txt) for release 1.0):
 
-    make views
+    make views view-parasitics views-list
+
+The top is timed with the tile's Liberty views. `make tile-liberty-check`
+times each tile port bit through the tile's sign-off netlist and through the
+view, under the same constraints, and reports how far the view lies from the
+netlist at SS, FF and TT (it fails when the view is more than 5 ps
+optimistic on any bit; `make tile-liberty-check-bad-inputs` is its
+bad-input test). `scripts/results_doc.py` writes the results chapter
+([doc/results.rst](doc/results.rst)) from the outputs of one `make
+signoff`.
 
 The layout pictures in `runs/` are generated from both levels' final databases:
 
