@@ -341,3 +341,12 @@ at SS and 10.5 ps at FF), as ``runs/excerpts/tile-liberty-check-8b32ede.txt``
 and the integration notes, section 1.1, give. Its bad-input test
 (``make tile-liberty-check-bad-inputs``, in CI) passes the good tables and
 fails each of 7 broken ones with its own message.
+
+CI dry run 9, on a fresh clone of c0edd9d with an empty HOME (the new step
+``liberty_check_bad`` among them), beside the end of the clean run's flat
+checks and a scratch ECO::
+
+    ci: 14 passed, 0 failed, 747 s
+
+Later commits of this pass change only documents, records and
+``signoff/pending``.

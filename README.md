@@ -169,8 +169,9 @@ tile's flow through global placement with its placement checks,
 `signoff run --early` and the floorplan and scan rules (with their bad-input
 test), and the top's synthesis with `signoff run --early` on tile views
 written from that placement. The steps run in three lanes side by side (7, 4
-and 4 threads); a fresh clone with an empty HOME took 11 minutes
-([runs/own-checks.rst](runs/own-checks.rst), fourth pass). The top's mutant
+and 4 threads); a fresh clone of c0edd9d with an empty HOME took 12.5
+minutes (CI dry run 9, [runs/own-checks.rst](runs/own-checks.rst), sixth
+pass: 14 passed). The top's mutant
 proofs need about 21 GB of free memory.
 
 The full sign-off, from a clean checkout, took 299 minutes on 15 cores with

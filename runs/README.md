@@ -116,4 +116,4 @@ layout; their figures are in [function](function.rst).
 | CI dry run 8, fresh clone, empty HOME | af619ac | 13 passed, 0 failed, 613 s | [own-checks](own-checks.rst) |
 | own checks, sixth pass (clean run) | 8b32ede | power check PASS (1.70%, 1.63%, idle 10.0%), reset-x, scan shift, SLVT, floorplan rules PASS; flat timing and clock window FAIL on 13 drivers without parasitics | [clean-signoff](clean-signoff.rst) |
 | tile Liberty against its netlist | views and sign-off of the clean run, from 3f4e193 | FAIL (5 ps bound): setup optimism mean 12.5 ps, at most 48.2 ps; output hold at most 19.0 ps (SS), 10.5 ps (FF); bad inputs 8 of 8 | [excerpt](excerpts/tile-liberty-check-8b32ede.txt) |
-| CI dry run 9, fresh clone, empty HOME | c0edd9d | (running) | [own-checks](own-checks.rst) |
+| CI dry run 9, fresh clone, empty HOME | c0edd9d | 14 passed, 0 failed, 747 s | [own-checks](own-checks.rst) |
