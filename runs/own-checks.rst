@@ -349,4 +349,4 @@ checks and a scratch ECO::
     ci: 14 passed, 0 failed, 747 s
 
 Later commits of this pass change only documents, records and
-``signoff/pending``.
+``signoff/pending``, and the results chapter's generator (two lines of text).
