@@ -133,3 +133,30 @@ at FF (runs/own-checks.rst, fifth pass). The tile alone signs off with a
 mean of 239.8 ps and a skew of 31.6 ps, and the top's port skew is 10.0 ps.
 The FF window is wider than the SS one because the trees were balanced at
 SS and the top's longer wires scale less than its cells at FF.
+
+Clock-pin slew at the SRAM's leaf (commit 8b32ede)
+--------------------------------------------------
+
+Top run 15's sign-off failed the clock-pin slew at TT on 2 of 5,795 pins
+(66.6 ps at ``u_histogram.c_read[46]``, limit 60 ps). Its leaf net,
+``clknet_leaf_15_u_histogram.gated_clk``, drove 23 flops and the SRAM's
+``rclk`` and ``wclk`` (25 fF each, 50 of its 60 fF) from one BUFx16f. Scratch
+clock-tree runs on run 15's placed database (the flow's ``4_1_cts`` step in
+scratch work folders, estimated parasitics, slew read at SS) compared:
+
+==========================================  ========================================
+Tree                                        Worst leaf clock slew at SS (estimated)
+==========================================  ========================================
+run 15 as built (builder's own clustering)  51.4 ps, the SRAM's leaf
+cluster diameter 12 um                      53.1 ps, the SRAM's leaf
+diameter 50 um, 16 sinks                    48.3 ps, the SRAM's leaf
+diameter 25 um, 20 sinks                    49.9 ps, the SRAM's leaf
+diameter 20 um, 12 sinks                    47.2 ps, the SRAM's leaf
+SRAM pins on a buffer of their own          17.4 ps (any leaf); the SRAM's flops 19.2 ps
+==========================================  ========================================
+
+Clustering does not help, since the load is the SRAM's. The SRAM's pins now
+hang on a buffer of their own, driven from the net that drives the leaf
+buffer, so they stay at that leaf's depth (``flow/top/cts.tcl``). In the
+clean run of 8b32ede the worst clock-pin slew at TT is 41.0 ps at
+``u_spine_0.row_kind[0]``, 0 pins over.

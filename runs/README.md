@@ -55,6 +55,7 @@ records give the report lines, the cause and the fix.
 | top run 15, first clock tree | top, 504af6a to 08ee76c on tile run 7's views | global route; stopped at the start of detailed route to take in 780bbc4 | n/a | n/a | n/a | 0 | n/a | n/a | n/a | [top-place](top-place.rst) |
 | top run 15 | top, RTL 33c8297, flows 780bbc4, tile run 7's views | 6_final, ECO (188 threshold swaps, no new cells), GDS, views; sign-off without the function and project groups | +12.8 (sign-off) | 0 | -5.4 (sign-off, 8 endpoints) | 0 | 0 router; 29,405 DRC (V4.S.1-2-3) | 33,155 | 4,695 | [top-place](top-place.rst), [top-grid](top-grid.rst) |
 | top run 15, ECO with hold buffers | top, run 15's routed database, flow variant eco_hold | ECO route, 0 violations (126 hold, 35 slew buffers); not signed off | n/a | n/a | n/a | n/a | 0 router | n/a | n/a | [top-place](top-place.rst) |
+| top clock tree trials, SRAM leaf | top, run 15's placed database, scratch 4_1_cts | clustering 12 to 50 um and 12 to 20 sinks left the SRAM's leaf at 47 to 53 ps (estimated, SS); a buffer of the SRAM's own gave 17.4 ps | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [clock-plan](clock-plan.rst) |
 | grid check, stacks' cut pitch | top, run 15's floorplan, flow of 8b32ede | grid rebuilt and checked before routing with the platform's deck: V4.S 3 (run 15's grid) to 0 | n/a | n/a | n/a | n/a | 0 V4.S | n/a | n/a | [top-grid](top-grid.rst) |
 | clean run, tile | tile, make signoff of 8b32ede, clean clone | 6_final, ECO (8 hold buffers), GDS, views, sign-off: 26 passed, record failed (csv of run 6); same databases as tile run 7 | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 0 | 72,781 | 10,944 | [clean-signoff](clean-signoff.rst) |
 | tile release check | tile, the clean run's databases, from 3f4e193 | SIGNOFF PASS, 28 checks | +50.9 | 0 | +3.7 | n/a | 0 | 72,781 | 10,944 | [release-1.0](release-1.0.rst) |
@@ -116,4 +117,7 @@ layout; their figures are in [function](function.rst).
 | CI dry run 8, fresh clone, empty HOME | af619ac | 13 passed, 0 failed, 613 s | [own-checks](own-checks.rst) |
 | own checks, sixth pass (clean run) | 8b32ede | power check PASS (1.70%, 1.63%, idle 10.0%), reset-x, scan shift, SLVT, floorplan rules PASS; flat timing and clock window FAIL on 13 drivers without parasitics | [clean-signoff](clean-signoff.rst) |
 | tile Liberty against its netlist | views and sign-off of the clean run, from 3f4e193 | FAIL (5 ps bound): setup optimism mean 12.5 ps, at most 48.2 ps; output hold at most 19.0 ps (SS), 10.5 ps (FF); bad inputs 8 of 8 | [excerpt](excerpts/tile-liberty-check-8b32ede.txt) |
+| record, tile rows | tile run 7, 6cda284 flows; signoff --record --only size,placement,routing,power,slack,constrained,exceptions | 12 figures written (setup +50.9 ps, hold +3.7 ps, 36.95 mW); commit 3f4e193 | [release-1.0](release-1.0.rst) |
+| record, top rows | the clean run's top databases, from 3f4e193 | 13 figures written (setup +5.6 ps, hold -8.0 ps, 319.62 mW); commit c0edd9d | [clean-signoff](clean-signoff.rst) |
+| ECO route order, scratch | the clean run's routed top | new nets without guides: 15 of 39 with the incremental route begun after the repair, 0 of 39 begun before | [clean-signoff](clean-signoff.rst) |
 | CI dry run 9, fresh clone, empty HOME | c0edd9d | 14 passed, 0 failed, 747 s | [own-checks](own-checks.rst) |
