@@ -264,3 +264,35 @@ route ended with 0 violations::
 The scratch count of unrouted signal nets gives 0 on its database and 13 on
 the clean run's. It was not signed off: the next clean run signs off this
 ECO.
+
+6. A partial sign-off of the fixed ECO, before the next clean run
+-----------------------------------------------------------------
+
+Before the next clean run reached the top, the scratch ECO database of
+section 5 was judged with the physical checks of the sign-off, from a
+checkout of commit 7f5c7d4 whose ``build/`` held the clean run's tile and
+top up to the route and that ECO's databases::
+
+    signoff run signoff/lku.toml --only lock,placement,grid,routing,antenna,lvs,parasitics,slack,clocks,electrical,equiv,structure,ir -j 4
+
+Every item passed but the four rows of ``signoff/pending`` that this commit
+still held, which failed as 'nothing fails under the pending row: remove
+the row' (routing, LVS by trace, parasitics and slack)::
+
+    figures: ... wire_length_um=4.4256e+05 period_ns=1 setup_slack_ns=0.001122 hold_slack_ns=0.006644
+    SIGNOFF FAIL lku (not signed off): 8 passed; failed: routing, lvs, parasitics, slack; not applicable: antenna; not run: ...
+
+Its setup slack is +1.1 ps at SS and its hold slack +6.6 ps at FF (+14.1 ps
+at TT), with 0 router violations; the power check was not run, so its drop
+(0.745%) is taken at another power than the workload's and is not a
+figure of record. ``make flat-timing clock-window`` on its outputs and the
+clean run's tile sign-off::
+
+    flat timing: setup WNS 0.0 ps (func SS), 0 failing endpoints, hold WNS 0.0 ps (func SS), 0 failing endpoints: PASS
+    clock window: func SS insertion 554.7 window 64.2 ps; func FF insertion 408.6 window 82.9 ps (limits 600 ps insertion, 100 ps window): PASS
+
+Flat worst slacks: setup +1.2 ps (func SS, ``m_axis_tready`` into the
+collector), hold +6.2 ps (func FF, inside tiles 1 and 3, a multiplier row
+into the output buffer's scan input); shift mode +454.4 ps and +6.2 ps.
+The pending rows were therefore removed (commit ecd932c) before the next
+clean run began, so that it judges the top with nothing pending.

@@ -121,3 +121,4 @@ layout; their figures are in [function](function.rst).
 | record, top rows | the clean run's top databases, from 3f4e193 | 13 figures written (setup +5.6 ps, hold -8.0 ps, 319.62 mW); commit c0edd9d | [clean-signoff](clean-signoff.rst) |
 | ECO route order, scratch | the clean run's routed top | new nets without guides: 15 of 39 with the incremental route begun after the repair, 0 of 39 begun before | [clean-signoff](clean-signoff.rst) |
 | CI dry run 9, fresh clone, empty HOME | c0edd9d | 14 passed, 0 failed, 747 s | [own-checks](own-checks.rst) |
+| top partial sign-off of the fixed ECO, scratch | the ECO of 2ce042a on the clean run of 8b32ede, checkout 7f5c7d4; physical and timing checks | all items pass but 4 stale pending rows; setup +1.1 ps, hold +6.6 ps (FF), 0 router violations; flat timing PASS (+1.2 ps, +6.2 ps), clock window PASS (554.7 ps, 64.2 and 82.9 ps) | [clean-signoff](clean-signoff.rst) |
