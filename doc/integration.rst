@@ -16,9 +16,10 @@ carries four engines, each a placement of this block. What is seen at the
 ports is defined in the interface definition, and the design in the
 specification.
 
-The block is not signed off. The tile passes sign-off (the release check on
-the databases of the clean run of commit 8b32ede), and the top's sign-off
-leaves open the items of section 10.
+Both levels are signed off: the clean ``make signoff`` of commit ecd932c
+ends with SIGNOFF PASS for the tile and for the top, with nothing pending,
+and release 1.0 hands over that run's databases. Section 10 lists the known
+limits that the chip must allow for.
 
 1. Block and views
 ==================
@@ -81,7 +82,7 @@ loads, the sign-off's derates and uncertainty): once through the tile's
 sign-off netlist with the sign-off's parasitics, and once through a wrapper
 around the view. The difference of the slacks, view minus netlist, is the
 view's optimism. On the views and the sign-off of the tile of the clean
-``make signoff`` of commit 8b32ede (``runs/excerpts/tile-liberty-check-8b32ede.txt``):
+``make signoff`` of commit ecd932c (``runs/excerpts/tile-liberty-check-ecd932c.txt``):
 
 =======  ======  =================  =====================================================
 Corner   Check   Mean optimism      Largest
@@ -221,9 +222,9 @@ since the tiles' flops sit inside their timing models. The flow
 clocks the top's flops, on average, when the tiles' flops are clocked. The
 stream ports' budgets count from the same mean arrival (section 4), so the
 host fabric's registers must be clocked with it. The figures of the clean
-run of commit 8b32ede are given in the specification, section 5: at SS the
-top's own flops have a mean arrival of 505.0 ps (473.9 to 534.7 ps), at TT
-414.1 ps and at FF 366.0 ps.
+run of commit ecd932c are given in the specification, section 5: at SS the
+top's own flops have a mean arrival of 504.2 ps (473.0 to 533.7 ps), at TT
+413.3 ps and at FF 365.3 ps.
 
 4. Port timing
 ==============
@@ -289,7 +290,7 @@ Item                            Value
 ==============================  ==================================================================
 Chains                          341. Bits 0 to 20 of ``scan_in`` and ``scan_out`` are the top's
                                 own chains, and bit 21 + 40 t + j is chain j of tile t
-Length                          at most 300 flops, and in the clean run of 8b32ede at most 289
+Length                          at most 300 flops, and in the clean run of ecd932c at most 289
                                 on the top's own chains and 284 in the tile
 Shift                           ``scan_en`` and ``test_mode`` high, ``shift_clk`` at 10.0 ns on
                                 ``clk``, one bit a cycle
@@ -344,7 +345,7 @@ counted as 3 mW. Its standard cells draw 31.35 mW when idle with the clock
 running, which is 10.0% of their 313.6 mW at the workload, against 14%. The
 drop at 1.25 times the peak is 1.70% on VDD (tile 0.486%, top 1.213%) and
 1.63% on VSS, against 3%. These figures come from ``make power-check`` in the
-clean run of commit 8b32ede, and they rest on the SRAM's estimate (section
+clean run of commit ecd932c, and they rest on the SRAM's estimate (section
 9).
 
 8. Routing over the block and keep-outs
@@ -399,32 +400,16 @@ model before these figures are final.
 10. Known limits and open items
 ===============================
 
-The block is not signed off. The clean run of commit 8b32ede built both
-levels and the views of release 1.0. The tile passes: its release check on
-that run's databases says SIGNOFF PASS with 28 checks. The top's sign-off
-fails on the items below, which have their keys in ``signoff/pending``. All
-other checks of the top pass, among them DRC, the drop, slews, clock-pin
-slew, port skew, setup, bench, mutants, coverage and equivalence.
+Both levels are signed off. The clean ``make signoff`` of commit ecd932c
+built both levels and the views of release 1.0, and its sign-offs end with
+SIGNOFF PASS at the tile (28 checks) and at the top (30 checks);
+``signoff/pending`` does not exist. The release checks from the same checkout
+give SIGNOFF PASS (28 checks) at the tile and SIGNOFF PASS (30 checks) at the top. The project's own
+checks pass on that run: flat timing (setup +1.2 ps at SS, hold
++6.2 ps at FF), the clock window, the power check, scan shift,
+reset, SLVT share and the floorplan rules.
 
-==========================  ===================  ====================================================
-Item                        Key                  Figure in the clean run of 8b32ede
-==========================  ===================  ====================================================
-Routing                     ``lku:routing``      13 of 34,955 signal nets open: the ECO's
-                                                 slew-repair buffers' output nets, which its
-                                                 incremental global route gave no guides. The ECO
-                                                 is fixed (commit 2ce042a) and not yet in a sign-off
-LVS by trace                ``lku:lvs``          the same 13 nets open
-Parasitics                  ``lku:parasitics``   the same 13 nets have no parasitics
-Hold of the top             ``lku:slack``        -8.0 ps at FF and -1.4 ps at TT on 1 endpoint, whose
-                                                 input net is one of the 13; setup +5.6 ps at SS
-Flat timing                ``flat_timing``      stops on the 13 drivers without parasitics; hold
-                                                 -8.6 ps at FF on the same endpoint; setup met
-Clock window               ``clock_window``     stops on the same 13 drivers; its figures pass:
-                                                 insertion 555.7 ps (SS), window 64.3 ps (SS) and
-                                                 83.8 ps (FF)
-==========================  ===================  ====================================================
-
-The following limits have no key in ``signoff/pending``.
+The following limits stand, and none is a sign-off miss.
 
 ==========================  ==========================================================================
 Limit                       Detail
@@ -438,7 +423,8 @@ Tile Liberty views          optimistic against the tile's netlist by up to 48.2 
                             1.1); the top's hold is judged by flat timing
 Parasitics views            the three corners' SPEF files are one extraction, since the platform's
                             rules hold one corner (section 1)
-Top's release check         not run, since the top's sign-off fails
+Timing margin               the top closes with +1.1 ps of setup at SS and +6.6 ps of hold at FF
+                            (flat: +1.2 ps and +6.2 ps)
 Supply pins of the          only the strap ends at the outline (section 8)
 abstract
 Surviving mutants           five mutants survive the bench at the tile and the top, and one more at

@@ -96,9 +96,8 @@ slew at TT in top run 15). The port delays count from the registers' mean arriva
 constraints are read again once the delays are in.
 
 The following table gives the clock as measured in the clean run of commit
-8b32ede (routed and extracted: the views' mean flop arrival, and the flat
-clock window of ``make clock-window``, whose check in that run stopped on the
-13 nets that the ECO left without wires; the figures are those it computed). The chip's clock tree balances the
+ecd932c (routed and extracted: the views' mean flop arrival, and the flat
+clock window of ``make clock-window``). The chip's clock tree balances the
 block to the mean flop arrival of the top's own flops, which the top's views
 state for each corner.
 
@@ -107,10 +106,10 @@ Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
 Tile, mean flop arrival from its pin   240.1 ps    190.3 ps    165.3 ps
 Tile, first to last flop               34.0 ps     33.3 ps     35.6 ps
-Top's own flops, mean arrival          505.0 ps    414.1 ps    366.0 ps
-Top's own flops, first to last         60.8 ps     72.2 ps     83.5 ps
-Latest flop, flat, from ``clk``        555.7 ps    n/a         410.3 ps
-Arrival window, flat                   64.3 ps     n/a         83.8 ps
+Top's own flops, mean arrival          504.2 ps    413.3 ps    365.3 ps
+Top's own flops, first to last         60.7 ps     72.0 ps     82.6 ps
+Latest flop, flat, from ``clk``        554.7 ps    n/a         408.6 ps
+Arrival window, flat                   64.2 ps     n/a         82.9 ps
 =====================================  ==========  ==========  ==========
 
 6. Reset

@@ -296,3 +296,87 @@ collector), hold +6.2 ps (func FF, inside tiles 1 and 3, a multiplier row
 into the output buffer's scan input); shift mode +454.4 ps and +6.2 ps.
 The pending rows were therefore removed (commit ecd932c) before the next
 clean run began, so that it judges the top with nothing pending.
+
+7. Clean run of commit ecd932c
+------------------------------
+
+``make signoff`` of commit ecd932c ran in a fresh clone (no ``build/``),
+from 06:24 to 11:36 on 27 December, with no other large job beside its
+detailed routes; the release checks ran in the same checkout beside it
+(``runs/release-1.0.rst``). Its step lines are in
+``runs/excerpts/make-signoff-ecd932c.txt``, and every sign-off figure is in
+``doc/results.rst``, which ``scripts/results_doc.py`` wrote from that run's
+``build/``. Commit ecd932c differs from 8b32ede in the ECO's route order
+(commit 2ce042a), the ``view-parasitics`` step of ``make signoff``, the
+recorded figures of ``runs/signoff.csv``, the project's scripts and
+documents, and the removal of ``signoff/pending``.
+
+==================  =======  ==========================================================
+Step                Minutes  Result
+==================  =======  ==========================================================
+tile_layout         118      PASS: synthesis to GDS with the ECO (8 hold buffers)
+tile_views          2        PASS
+signoff_tile        32       SIGNOFF PASS: 28 passed
+signoff_tile_idle   15       the idle run's power (PARTIAL, as asked)
+top_global_route    15       PASS: 0 overflow
+top_layout          73       PASS: detailed route, ECO, GDS; every signal net routed
+top_views           1        PASS
+signoff_top         44       SIGNOFF PASS: 30 passed
+signoff_top_idle    3        the idle run's power (PARTIAL, as asked)
+reset_x             8        PASS
+scan_shift          3        PASS: tile 40 chains (longest 284), top 341 (longest 289)
+slvt_share          0        PASS: tile 24.7%, top 5.9%
+floorplan_tile      0        PASS: 16 of 16 rules
+floorplan_top       0        PASS: 22 of 22 rules
+view_parasitics     0        PASS
+flat_timing         39       PASS: setup +1.2 ps (func SS), hold +6.2 ps (func FF)
+clock_window        0        PASS: insertion 554.7 ps (SS), window 64.2 and 82.9 ps
+power_check         0        PASS: drop at 1.25 x peak 1.70% and 1.63%, idle 10.0%
+==================  =======  ==========================================================
+
+The run took 312 minutes and ended with ``signoff: 18 passed, 0 failed,
+312 min``.
+
+The tile rebuilt the tile of section 4 exactly: the same SHA-1 prefixes
+for its global placement, clock tree and detailed route databases in the
+flow's log, and the same final database (SHA-1 ``2e00e374...``). The top's
+detailed route database has the same prefix as in section 4
+(``c86a631b654cc6131870``), and its ECO's final database is byte for byte
+that of the scratch run of section 5 (SHA-1 ``4c731d5b...``)::
+
+    [INFO FLW-0989] 39 buffers from slew and capacitance repair.
+    [INFO FLW-0988] 164 hold buffers.
+    [INFO FLW-0986] Every signal net is routed.
+
+The two sign-offs::
+
+    SIGNOFF PASS lku_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lku: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At the top: setup +1.1 ps at SS (+139.1 ps at TT), hold +6.6 ps at FF
+(+14.1 ps at TT, +21.9 ps at SS), in both modes; 0 router violations and
+every net routed; DRC on 415 of 2,072 windows, LVS by trace, parasitics,
+slews (worst 316.0 ps at ``input529/A``), clock-pin slew 40.3 ps, port skew
+17.0 ps, drop 0.862% (VDD) and 0.836% (VSS), power 319.62 mW, and
+``record`` (23 of 23 figures within their bounds of ``runs/signoff.csv``).
+The tile's figures are those of section 4.
+
+The project's checks after the sign-offs::
+
+    flat timing: setup WNS 0.0 ps (func SS), 0 failing endpoints, hold WNS 0.0 ps (func SS), 0 failing endpoints: PASS
+    clock window: func SS insertion 554.7 window 64.2 ps; func FF insertion 408.6 window 82.9 ps (limits 600 ps insertion, 100 ps window): PASS
+    power-check: peak 326 mW, idle 10.0% of the workload's standard cells (at most 14%), drop at 1.25 x peak VDD 1.70%, VSS 1.63% (at most 3%, workload drops x 1.4076) PASS
+    reset-x: PASS tile PASS (1405 cycles known); top PASS (1419 cycles known); tile netlist PASS (1405 cycles known)
+    scan-shift: PASS tile 40 chains (longest 284), top 341 chains (longest 289, own 21 longest 289); Verilator from 2 random start states, tile four-state in Icarus
+    slvt-share: tile 24.7% (17956 of 72781), top 5.9% (1957 of 33380), at most 35% PASS
+
+Flat timing over 96,563 flops: worst setup slack +1.2 ps (func SS,
+``m_axis_tready`` into the collector's output register), worst hold slack
++6.2 ps (func FF, inside tiles 1 and 3, a multiplier row into the output
+buffer's scan input); shift mode +454.4 ps and +6.2 ps. These equal the
+figures of section 6, as the databases are the same.
+
+The tile's Liberty check (``make tile-liberty-check``) ran in the same
+checkout once the tile's sign-off had ended, and gave the figures of the
+earlier run line for line (``runs/excerpts/tile-liberty-check-ecd932c.txt``);
+it fails its 5 ps bound, a listed limit (integration notes, section 1.1).

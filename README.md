@@ -11,71 +11,63 @@ multipliers each) in two mirrored rows about a central spine, and a top level
 (`lku`) with the stream interfaces, the multiplicity histogram in one SRAM and
 the in-order collector in the west head.
 
-![Routed top level of the clean run of 8b32ede: eight tiles (as their abstracts), the spine, the channels, the west head and the clock trunk](runs/top_route.png)
+![Routed top level of the clean run of ecd932c: eight tiles (as their abstracts), the spine, the channels, the west head and the clock trunk](runs/top_route.png)
 
-The design is **not signed off**. One `make signoff` of commit 8b32ede ran
-from a clean checkout (299 minutes, [runs/clean-signoff.rst](runs/clean-signoff.rst),
-section 4). The tile rebuilt tile run 7 exactly; its sign-off passed 26 checks
-and failed only `record`, because that commit's `runs/signoff.csv` still held
-tile run 6's figures. With the tile's figures recorded (commit 3f4e193),
-`signoff run --release` on that run's tile databases says **SIGNOFF PASS**
-(28 checks). The top's sign-off fails: the ECO's incremental route left 13
-nets of its slew-repair buffers unrouted (routing, LVS by trace and
-parasitics fail on them, and one hold check on one of them misses by 8.0 ps
-at FF); its other failures are three pending rows to remove (DRC, clocks,
-electrical, which now pass), `levels` (the tile's report of that run says
-FAIL, for `record`) and `record` (the top's rows were those of run 14).
-Everything else passes at the top: setup (+5.6 ps at SS), DRC with the
-fixed via stacks, drop (0.862%), slews, clock-pin slew (41.0 ps), port skew,
-bench on the final netlist, mutants, coverage, equivalence; the power check
-passes (drop at 1.25 x peak 1.70% and 1.63%, idle 10.0%), while flat timing
-and the clock window stop on the 13 nets without parasitics (their figures:
-flat setup met, clock insertion 555.7 ps and window 64.3 ps at SS). The ECO's route
-is fixed (commit 2ce042a) and the top's figures of this run are recorded;
-the next clean run is the check of both.
+The design is **signed off at both levels**. One `make signoff` of commit
+ecd932c ran from a clean checkout (312 minutes,
+[runs/clean-signoff.rst](runs/clean-signoff.rst), section 7), and its last
+line reads `signoff: 18 passed, 0 failed, 312 min`. The tile's sign-off says **SIGNOFF PASS**
+(28 checks passed) and the top's **SIGNOFF PASS** (30 checks passed), with
+nothing pending: setup +1.1 ps at SS and hold +6.6 ps at FF at the top,
++50.9 ps and +3.7 ps in the tile, DRC, LVS by trace and routing clean, drop
+0.862% at the top. The project's own checks pass on the same run: flat
+timing through both levels, the clock window, the power check, scan
+shift, reset, SLVT share and the floorplan rules.
 
-Release 1.0 is the hand-off of that clean run's databases: its views are
-listed with sizes and digests in [runs/views-list.txt](runs/views-list.txt),
-its results are in [doc/results.rst](doc/results.rst), and its release
-check is in [runs/release-1.0.rst](runs/release-1.0.rst) (the tile's passes;
-the top's was not run, since its sign-off fails). The release 1.0 documents
-land in the commit that carries this README.
+Release 1.0 is the hand-off of that run's databases. `signoff run
+--release` from the same checkout says SIGNOFF PASS (28 checks) for the tile and
+SIGNOFF PASS (30 checks) for the top ([runs/release-1.0.rst](runs/release-1.0.rst)). Its
+views are listed with sizes and digests in
+[runs/views-list.txt](runs/views-list.txt), and its results are in
+[doc/results.rst](doc/results.rst). The release 1.0 documents land in the
+commit that carries this README.
 
 ## Targets and results
 
-Each figure comes from the clean run of commit 8b32ede ("clean run") unless
-the row says otherwise; the tile's release check ran from commit 3f4e193 on
-that run's databases. The runs are described in [runs/](runs/README.md), and
-every sign-off figure of the clean run is in [doc/results.rst](doc/results.rst).
+Each figure comes from the clean run of commit ecd932c ("clean run"): its
+sign-offs, its own checks and the release checks from the same checkout.
+The runs are described in [runs/](runs/README.md), and every sign-off
+figure of the clean run is in [doc/results.rst](doc/results.rst).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both levels' sign-offs | 8b32ede |
-| Bench, both levels | every run passes | 15 of 15 bench items on the RTL and 24 of 24 gate-level items on the final netlists, at each level | clean run (tile: release check) | 8b32ede, 3f4e193 |
-| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 93.3% (28 of 30) and 90.0% (18 of 20); survivors listed under Status | clean run (tile: release check) | 8b32ede, 3f4e193 |
-| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | clean run | 8b32ede |
-| Setup and hold, tile | no violation | setup +50.9 ps at SS, hold +3.7 ps at FF (after the ECO's 8 hold buffers) | clean run | 8b32ede |
-| Setup and hold, top | no violation | setup +5.6 ps at SS; hold -8.0 ps at FF and -1.4 ps at TT on 1 endpoint, whose input net is one of the 13 unrouted nets (timed without its wire) | clean run | 8b32ede |
-| Flat timing through the hierarchy | no violation | setup met in both modes (+5.8 ps at SS); hold -8.6 ps at FF on 1 endpoint (the net left unrouted); the check fails on the 13 drivers without parasitics | `make flat-timing` in the clean run | 8b32ede |
-| Clock insertion delay | at most 600 ps at SS | flat 555.7 ps at SS, 410.3 ps at FF; tile alone 239.8 ps mean | `make clock-window` in the clean run | 8b32ede |
-| Clock arrival window, flat | at most 100 ps | 64.3 ps at SS, 83.8 ps at FF (the check fails only on the 13 drivers without parasitics); port skew at the top 16.8 ps at SS | `make clock-window`; top sign-off | 8b32ede |
-| Clock-pin slew at typical | at most 60 ps | tile 27.7 ps; top 41.0 ps (the SRAM's clock pins now on a buffer of their own) | clean run | 8b32ede |
-| Slew at SS | at most 320 ps | tile: every pin within; top: 0 pins over, worst 308.3 ps (the ECO's 39 slew buffers) | clean run | 8b32ede |
-| SLVT share of cells | at most 35% at each level | tile 24.7%, top 5.9% | `make slvt-share` in the clean run | 8b32ede |
-| Scan chain length and rules | at most 300 flops | floorplan and scan rules pass on both routed databases (16 of 16, 22 of 22) | clean run | 8b32ede |
-| Scan shift through every chain | every chain shifts | tile 40 chains (longest 284), top 341 chains (longest 289) | `make scan-shift` in the clean run | 8b32ede |
-| No control output unknown after reset | none | none: tile RTL, top RTL and the tile's final netlist | `make reset-x` in the clean run | 8b32ede |
-| Static IR drop at the workload | at most 1.0% a level | tile 0.345% (VDD) and 0.324% (VSS); top 0.862% (6.03 mV, at tile 3) and 0.836% (5.85 mV, at tile 4), fed at the bumps | clean run | 8b32ede |
-| Static IR drop per rail at 1.25 x peak | at most 3% | VDD 1.70% (tile 0.486% + top 1.213%), VSS 1.63%: workload drops x 384/341 x 1.25; each level within its 1.5% | `make power-check` in the clean run | 8b32ede |
-| Idle standard-cell power | at most 14% of the workload's | 10.0% (31.35 of 313.6 mW); peak 326 mW with the SRAM at 3 mW | `make power-check` in the clean run | 8b32ede |
-| Power at the workload | (the drop's input) | tile 36.95 mW; top 319.6 mW with the tiles and the SRAM | clean run | 8b32ede |
-| DRC, LVS by trace and routing, tile | clean | DRC, LVS by trace and routing pass | clean run | 8b32ede |
-| DRC, LVS by trace and routing, top | clean | DRC passes (415 of 2,072 windows drawn; the V4 spacing markers of run 15 are gone); routing and LVS by trace fail on the 13 unrouted nets | clean run | 8b32ede |
-| Equivalence with the synthesized netlist | every point | tile 5 of 5 items, top 6 of 6 items; the RTL check passes at both levels | clean run | 8b32ede |
-| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | 34 files, 1.15 GB ([runs/views-list.txt](runs/views-list.txt)); the three SPEF files of a level are one extraction, since the platform's rules hold one corner | clean run, `make view-parasitics` of 3f4e193 | 8b32ede |
-| Tile Liberty against the tile's netlist | (stated) | the view is optimistic on every port bit: setup mean 12.5 ps, at most 48.2 ps (``scan_en``) at SS; output hold at most 19.0 ps at SS and 10.5 ps at FF (one clock-to-output table serves both checks); `make tile-liberty-check` fails its 5 ps bound | `make tile-liberty-check` on the clean run's tile | 8b32ede, 3f4e193 |
-| Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 72,781 placed, 10,944 um2 at 51.3% | clean run | 8b32ede |
-| Outline, die area goals | tile at most 22,100 um2, top at most 206,000 um2 | tile 22,094 um2, top 205,318 um2; goals pass | clean run | 8b32ede |
+| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both levels' sign-offs | ecd932c |
+| Bench, both levels | every run passes | 15 of 15 bench items on the RTL and 24 of 24 gate-level items on the synthesized and final netlists, at each level | clean run | ecd932c |
+| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 93.3% (28 of 30) and 90.0% (18 of 20); survivors listed under Status | clean run | ecd932c |
+| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | clean run | ecd932c |
+| Setup and hold, tile | no violation | setup +50.9 ps at SS, hold +3.7 ps at FF (after the ECO's 8 hold buffers) | clean run | ecd932c |
+| Setup and hold, top | no violation | setup +1.1 ps at SS, hold +6.6 ps at FF and +14.1 ps at TT (after the ECO's 164 hold buffers, 39 slew buffers and 192 swaps) | clean run | ecd932c |
+| Flat timing through the hierarchy | no violation | setup +1.2 ps at SS, hold +6.2 ps at FF, both modes, 96,563 flops | `make flat-timing` in the clean run | ecd932c |
+| Clock insertion delay | at most 600 ps at SS | flat 554.7 ps at SS, 408.6 ps at FF; tile alone 239.8 ps mean | `make clock-window` in the clean run | ecd932c |
+| Clock arrival window, flat | at most 100 ps | 64.2 ps at SS, 82.9 ps at FF; port skew at the top 17.0 ps at SS | `make clock-window`; top sign-off | ecd932c |
+| Clock-pin slew at typical | at most 60 ps | tile 27.7 ps; top 40.3 ps | clean run | ecd932c |
+| Slew at SS | at most 320 ps | tile: 0 pins over, worst 306.8 ps; top: 0 pins over, worst 316.0 ps | clean run | ecd932c |
+| SLVT share of cells | at most 35% at each level | tile 24.7%, top 5.9% | `make slvt-share` in the clean run | ecd932c |
+| Scan chain length and rules | at most 300 flops | floorplan and scan rules pass on both routed databases (16 of 16, 22 of 22) | clean run | ecd932c |
+| Scan shift through every chain | every chain shifts | tile 40 chains (longest 284), top 341 chains (longest 289) | `make scan-shift` in the clean run | ecd932c |
+| No control output unknown after reset | none | none: tile RTL, top RTL and the tile's final netlist | `make reset-x` in the clean run | ecd932c |
+| Static IR drop at the workload | at most 1.0% a level | tile 0.345% (VDD) and 0.324% (VSS); top 0.862% (6.03 mV, at tile 3) and 0.836% (5.85 mV, at tile 4), fed at the bumps | clean run | ecd932c |
+| Static IR drop per rail at 1.25 x peak | at most 3% | VDD 1.70% (tile 0.486% + top 1.213%), VSS 1.63% (tile 0.455% + top 1.177%): workload drops x 384/341 x 1.25; each level within its 1.5% | `make power-check` in the clean run | ecd932c |
+| Idle standard-cell power | at most 14% of the workload's | 10.0% (31.35 of 313.6 mW); peak 326 mW with the SRAM at 3 mW | `make power-check` in the clean run | ecd932c |
+| Power at the workload | (the drop's input) | tile 36.95 mW; top 319.6 mW with the tiles and the SRAM | clean run | ecd932c |
+| DRC, LVS by trace and routing, tile | clean | DRC, LVS by trace and routing pass | clean run | ecd932c |
+| DRC, LVS by trace and routing, top | clean | DRC (415 of 2,072 windows drawn), LVS by trace and routing pass; 0 router violations, every signal net routed | clean run | ecd932c |
+| Equivalence with the synthesized netlist | every point | tile 5 of 5 items, top 6 of 6 items; the RTL check passes at both levels | clean run | ecd932c |
+| Release check | SIGNOFF PASS at each level | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (30 checks) | `signoff run --release` on the clean run's databases | ecd932c |
+| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | 34 files, 1.15 GB ([runs/views-list.txt](runs/views-list.txt)); the three SPEF files of a level are one extraction, since the platform's rules hold one corner | clean run | ecd932c |
+| Tile Liberty against the tile's netlist | (stated) | the view is optimistic on every port bit: setup mean 12.5 ps, at most 48.2 ps (``scan_en``) at SS; output hold at most 19.0 ps at SS and 10.5 ps at FF (one clock-to-output table serves both checks); `make tile-liberty-check` fails its 5 ps bound | `make tile-liberty-check` on the clean run's tile | ecd932c |
+| Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 72,781 placed, 10,944 um2 at 51.3% | clean run | ecd932c |
+| Outline, die area goals | tile at most 22,100 um2, top at most 206,000 um2 | tile 22,094 um2, top 205,318 um2; goals pass | clean run | ecd932c |
 
 ## Status
 
@@ -85,41 +77,28 @@ both levels with its three changes after freeze, the self-checking bench,
 constraints by mode for both levels, synthesis with scan flops and root
 clock gates, floorplans and power grids designed from the data flow and
 the bump array, both levels through routing, ECO, GDS and hand-off views
-from one clean run, the integration notes, and the project's own checks,
-each seen to fail on a bad input. The tile is signed off by the release
-check on the clean run's databases. At the top, since the last full
-sign-off: the clock plan, the port skew, the drop, the slews, the
-clock-pin slew, the router markers and the via stacks' DRC all pass in the
-clean run ([runs/clock-plan.rst](runs/clock-plan.rst),
+from one clean run, both levels signed off in that run, the integration
+notes, and the project's own checks, each seen to fail on a bad input
+([runs/clock-plan.rst](runs/clock-plan.rst),
 [runs/top-grid.rst](runs/top-grid.rst),
 [runs/tile-route.rst](runs/tile-route.rst),
 [runs/top-place.rst](runs/top-place.rst),
 [runs/clean-signoff.rst](runs/clean-signoff.rst),
-[runs/own-checks.rst](runs/own-checks.rst)).
+[runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending: `signoff/pending` was
+removed (commit ecd932c).
 
-Open (each sign-off miss has its row and figure in `signoff/pending`):
+Open, and known limits (none of them a sign-off miss):
 
-- Not signed off at the top. The ECO began its incremental global route
-  after the slew repair, so the repair's new nets had no guides and 13 of
-  them were left unrouted; the top's routing, LVS by trace and parasitics
-  checks fail on them, and flat timing stops on their 13 drivers without
-  parasitics. The ECO now starts the incremental route before the repair
-  and fails when a signal net is left unrouted (commit 2ce042a); a scratch
-  run showed 15 of 39 new nets without guides in the old order and none in
-  the new. The fixed ECO, run as a scratch variant on the clean run's routed
-  database, placed the same buffers and left every signal net routed, with 0
-  router violations; it was not signed off.
-- The top's `record` and `levels` failed in the clean run on figures that
-  commit 8b32ede had not recorded; both levels' rows are now recorded from
-  that run (tile from tile run 7, which it rebuilt exactly).
-- `make signoff` does not yet run `view-parasitics` in the clean run of
-  8b32ede; it was added to the script after (commit 1470af5) and run by
-  hand on that run's outputs.
+- The top's setup slack at SS is +1.1 ps and its hold slack at FF +6.6 ps
+  (flat: +1.2 ps and +6.2 ps): the design closes with little margin,
+  on the stream output path (``m_axis_tready`` into the collector) for
+  setup and inside the tiles for flat hold.
 - The tile's Liberty views are optimistic against the tile's netlist (row
   above): the top's hold is judged by flat timing through the tiles'
   netlists, and the top's ECO repairs hold with a 10 ps margin.
-- The top's release check (`signoff run --release`) was not run, since the
-  top's sign-off fails.
+- The SRAM is the platform's abstract register file with a typical-only
+  timing view and no layout: paths through it, its power and the drop
+  near it are estimates.
 - The review's row C6: the gates' test enables are driven by
   ``test_mode``, so scan cannot detect faults on the enable logic (a known
   limit, [doc/design_review.rst](doc/design_review.rst)).
@@ -174,11 +153,13 @@ minutes (CI dry run 9, [runs/own-checks.rst](runs/own-checks.rst), sixth
 pass: 14 passed). The top's mutant
 proofs need about 21 GB of free memory.
 
-The full sign-off, from a clean checkout, took 299 minutes on 15 cores with
-47 GB of memory in the clean run of 8b32ede (the tile to its views 115
-minutes, the top to global route 13 beside the tile's sign-off of 29, the
-top's detailed route, ECO and GDS 72, the top's sign-off 43 and the flat
-checks after it 36); the detailed routes peak at 22 to 25 GB:
+The full sign-off, from a clean checkout, took 312 minutes on 15 cores with
+47 GB of memory in the clean run of ecd932c (the tile to its views 120
+minutes, the top to global route 15 beside the tile's sign-off of 32, the
+top's detailed route, ECO and GDS 73, the top's sign-off 44 and the flat
+checks after it 39); the detailed routes peak at 18 to 25 GB. Large jobs
+beside it run the machine out of memory: a release check beside the top's
+sign-off or beside flat timing was stopped by the kernel in that run:
 
     make signoff
 
@@ -231,7 +212,7 @@ The layout pictures in `runs/` are generated from both levels' final databases:
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configurations, hooks and floorplan generators |
 | `scripts/` | the tile schedule generator, CI and full sign-off drivers, the project's own checks, layout pictures |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits (and `pending`, the list of open items, whenever one is open) |
 | `doc/` | specification, interface definition, design review, integration notes |
 | `runs/` | run table, run records, report excerpts, layout pictures, `signoff.csv` |
 | `tests/` | bad-input tests of the project's own checks; `tests/cases/` holds their hand-written inputs |

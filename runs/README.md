@@ -60,6 +60,8 @@ records give the report lines, the cause and the fix.
 | clean run, tile | tile, make signoff of 8b32ede, clean clone | 6_final, ECO (8 hold buffers), GDS, views, sign-off: 26 passed, record failed (csv of run 6); same databases as tile run 7 | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 0 | 72,781 | 10,944 | [clean-signoff](clean-signoff.rst) |
 | tile release check | tile, the clean run's databases, from 3f4e193 | SIGNOFF PASS, 28 checks | +50.9 | 0 | +3.7 | n/a | 0 | 72,781 | 10,944 | [release-1.0](release-1.0.rst) |
 | clean run, top | top, make signoff of 8b32ede, clean clone | 6_final, ECO (39 slew, 164 hold buffers, 192 swaps), GDS, views, sign-off FAIL: 13 nets left unrouted by the ECO | +5.6 (sign-off) | 0 | -8.0 (sign-off, 1 endpoint on an unrouted net) | 0 | 0 (DRC passes); 13 opens | 33,380 | 4,708 | [clean-signoff](clean-signoff.rst) |
+| clean run, tile | tile, make signoff of ecd932c, clean clone | 6_final, ECO (8 hold buffers), GDS, views; sign-off SIGNOFF PASS (28 passed); same databases as the clean run of 8b32ede | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 0 | 72,781 | 10,944 | [clean-signoff](clean-signoff.rst) |
+| clean run, top | top, make signoff of ecd932c, clean clone | 6_final, ECO (39 slew, 164 hold buffers, 192 swaps, every net routed), GDS, views; sign-off SIGNOFF PASS (30 passed); make signoff 18 passed, 0 failed, 312 min | +1.1 (sign-off) | 0 | +6.6 (sign-off) | 0 | 0 | 33,380 | 4,708 | [clean-signoff](clean-signoff.rst) |
 | ECO of 2ce042a on the clean run's top | top, the clean run's routed database, flow variant eco_fix | ECO route, 0 violations, every signal net routed (39 slew, 164 hold buffers, 192 swaps); not signed off | n/a | n/a | n/a | n/a | 0 router | n/a | n/a | [clean-signoff](clean-signoff.rst) |
 Hold figures of runs before tile run 5 are before the clock tree and hold
 repair. Tile run 5's figures are sign-off's, on its routed database before
@@ -122,3 +124,8 @@ layout; their figures are in [function](function.rst).
 | ECO route order, scratch | the clean run's routed top | new nets without guides: 15 of 39 with the incremental route begun after the repair, 0 of 39 begun before | [clean-signoff](clean-signoff.rst) |
 | CI dry run 9, fresh clone, empty HOME | c0edd9d | 14 passed, 0 failed, 747 s | [own-checks](own-checks.rst) |
 | top partial sign-off of the fixed ECO, scratch | the ECO of 2ce042a on the clean run of 8b32ede, checkout 7f5c7d4; physical and timing checks | all items pass but 4 stale pending rows; setup +1.1 ps, hold +6.6 ps (FF), 0 router violations; flat timing PASS (+1.2 ps, +6.2 ps), clock window PASS (554.7 ps, 64.2 and 82.9 ps) | [clean-signoff](clean-signoff.rst) |
+| own checks, seventh pass (clean run) | ecd932c | flat timing PASS (+1.2 ps, +6.2 ps), clock window PASS (554.7 ps; 64.2 and 82.9 ps), power check PASS (1.70%, 1.63%, idle 10.0%), reset-x, scan shift, SLVT, floorplan rules PASS | [clean-signoff](clean-signoff.rst) |
+| tile Liberty against its netlist | views and sign-off of the clean run of ecd932c, same checkout | FAIL (5 ps bound), the same figures as on 8b32ede line for line | [excerpt](excerpts/tile-liberty-check-ecd932c.txt) |
+| release check, tile | the clean run of ecd932c, same checkout, -j 4 | SIGNOFF PASS, 28 passed | [release-1.0](release-1.0.rst) |
+| release check, top, attempts 1 and 2 | the clean run of ecd932c, same checkout | both stopped by the kernel out of memory: attempt 1 (-j 3) beside the top's sign-off after 8 checks; attempt 2 (-j 8) beside flat timing, 29 passed, routing ERROR (its openroad killed, exit -9) | [release-1.0](release-1.0.rst) |
+| release check, top, attempt 3 | the clean run of ecd932c, same checkout, -j 14, alone | SIGNOFF PASS, 30 passed | [release-1.0](release-1.0.rst) |
