@@ -24,7 +24,7 @@ nothing pending: setup +1.1 ps at SS and hold +6.6 ps at FF at the top,
 timing through both levels, the clock window, the power check, scan
 shift, reset, SLVT share and the floorplan rules.
 
-Release 1.0 is the hand-off of that run's databases. `signoff run
+Release 1.0 is commit ecd932c, handed off as that run's databases. `signoff run
 --release` from the same checkout says SIGNOFF PASS (28 checks) for the tile and
 SIGNOFF PASS (30 checks) for the top ([runs/release-1.0.rst](runs/release-1.0.rst)). Its
 views are listed with sizes and digests in
