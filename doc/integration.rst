@@ -403,7 +403,8 @@ model before these figures are final.
 Both levels are signed off. The clean ``make signoff`` of commit ecd932c
 built both levels and the views of release 1.0, and its sign-offs end with
 SIGNOFF PASS at the tile (28 checks) and at the top (30 checks);
-``signoff/pending`` does not exist. The release checks from the same checkout
+``signoff/pending`` holds no sign-off item, only the project's own row for
+the tile's Liberty check (below). The release checks from the same checkout
 give SIGNOFF PASS (28 checks) at the tile and SIGNOFF PASS (30 checks) at the top. The project's own
 checks pass on that run: flat timing (setup +1.2 ps at SS, hold
 +6.2 ps at FF), the clock window, the power check, scan shift,

@@ -84,8 +84,9 @@ notes, and the project's own checks, each seen to fail on a bad input
 [runs/tile-route.rst](runs/tile-route.rst),
 [runs/top-place.rst](runs/top-place.rst),
 [runs/clean-signoff.rst](runs/clean-signoff.rst),
-[runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending: `signoff/pending` was
-removed (commit ecd932c).
+[runs/own-checks.rst](runs/own-checks.rst)). No sign-off check is pending: `signoff/pending`
+holds one row of the project's own, for `make tile-liberty-check`, which
+fails its 5 ps bound (below).
 
 Open, and known limits (none of them a sign-off miss):
 
