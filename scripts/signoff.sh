@@ -6,13 +6,16 @@
 # every miss. A level whose layout failed still has its checks run, and
 # they fail on the missing files.
 #
-# Steps that do not depend on each other run side by side, within 15 cores:
-# the tile's sign-off (4 jobs) and idle run (2) beside the top's layout up
-# to global route (8 threads); the top's detailed route once the tile's
-# sign-off has ended, since the route peaks at 40 GB and the two together
-# ran the machine out of memory; the top's sign-off (8 jobs) and idle run
-# (2) beside the checks that read only the final databases and netlists.
-# The checks that read the sign-off outputs of both levels run last.
+# Steps that do not depend on each other run side by side, within 15 cores
+# and 47 GB:
+# - the tile's sign-off (4 jobs) and idle run (2) beside the top's layout
+#   (8 threads; its detailed routes peak at 22 to 31 GB);
+# - the top's sign-off (8 jobs) and idle run (2) beside the top's views (one
+#   flat session of up to 13 GB at a time, 4 threads) and the checks that
+#   read only the final databases and netlists;
+# - last, the top's flat sessions of flat timing and of the Liberty check,
+#   three at a time (up to 13 GB each), then the verdicts that read both
+#   levels' sign-off outputs.
 
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -68,14 +71,12 @@ step tile_views    make --no-print-directory tile-views
 tile_signoff=$!
 
 step top_global_route   make --no-print-directory top-grt
-# The top's check 'levels' reads the tile's sign-off, and the detailed
-# route must not run beside it.
-wait "$tile_signoff"
 step top_layout         make --no-print-directory top-final
-step top_views          make --no-print-directory top-views
+# The top's check 'levels' reads the tile's sign-off.
+wait "$tile_signoff"
 
 # ------------------------------------------------------------
-# The top's sign-off beside the checks of the final databases
+# The top's sign-off beside its views and the checks of the final databases
 # ------------------------------------------------------------
 (
     step signoff_top_idle   signoff run signoff/lku.toml --only power --out build/signoff/lku_idle \
@@ -85,6 +86,7 @@ step top_views          make --no-print-directory top-views
 ) &
 top_signoff=$!
 
+step top_views          make --no-print-directory top-views TOP_VIEW_JOBS=1
 step reset_x            make --no-print-directory reset-x
 step scan_shift         make --no-print-directory scan-shift
 step slvt_share         make --no-print-directory slvt-share
@@ -97,19 +99,20 @@ step view_parasitics    make --no-print-directory view-parasitics
 # ------------------------------------------------------------
 # The checks that read both levels' sign-off outputs
 # ------------------------------------------------------------
-step flat_timing        make --no-print-directory -j 2 flat-timing
+# The top's flat sessions (flat timing's and the Liberty check's) three at
+# a time; each verdict below then reads them.
+step top_timing_sessions make --no-print-directory -j 3 top-timing-sessions
+step flat_timing        make --no-print-directory flat-timing
 step clock_window       make --no-print-directory clock-window
 step power_check        make --no-print-directory power-check
-
-# The top's Liberty check: flat sessions of up to 13 GB each, two at a time
-step lku_liberty_check  make --no-print-directory -j 2 lku-liberty-check
+step lku_liberty_check  make --no-print-directory lku-liberty-check
 
 # ------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------
 expected="tile_layout tile_views signoff_tile signoff_tile_idle reset_x top_global_route top_layout top_views signoff_top
           signoff_top_idle scan_shift slvt_share floorplan_tile floorplan_top view_parasitics flat_timing clock_window
-          power_check tile_liberty_check lku_liberty_check"
+          power_check tile_liberty_check top_timing_sessions lku_liberty_check"
 passed=0
 failed=0
 failures=""

@@ -205,6 +205,12 @@ lku-liberty-check: $(foreach corner,$(LIBERTY_CORNERS),$(LKU_LIBERTY_WORK)/model
 	@$(PYTHON) scripts/liberty_check.py --work $(LKU_LIBERTY_WORK) --corners $(LIBERTY_CORNERS) \
 	    --optimism-ps $(LIBERTY_OPTIMISM_PS) --pessimism-ps $(LIBERTY_PESSIMISM_PS) --report $(LKU_LIBERTY_REPORT)
 
+# Every flat session of the top, flat timing's and the Liberty check's, for
+# one make -j 3 once both levels' sign-offs have run: three sessions of up to
+# 13 GB side by side, with nothing else running.
+.PHONY: top-timing-sessions
+top-timing-sessions: $(TIMING_SUMMARIES) $(foreach corner,$(LIBERTY_CORNERS),$(LKU_LIBERTY_WORK)/model_$(corner)/ports.tsv)
+
 liberty-check-bad-inputs:
 	@$(PYTHON) tests/timing/liberty_bad_inputs.py --work $(LIBERTY_WORK)/bad_inputs
 

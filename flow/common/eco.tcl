@@ -110,31 +110,16 @@ foreach bterm $unbuffered {
 utl::info FLW 981 "Buffered $buffered scan output ports."
 
 # ------------------------------------------------------------
-# Slew and capacitance repair
+# Threshold swaps for slew
 # ------------------------------------------------------------
-# Repair before routing works on estimated wires, and detailed routing
-# detours long nets in the head and the spine, so a few inputs end over the
-# Liberty slew limit on the extracted wires (62 pins at SS, top run 14).
-# Buffers go in on the extracted parasitics and are routed below.
-# The incremental global route plans only the nets that change after it
-# starts: begun after the repair, it left the repair's new nets without
-# guides, and the detailed route left 13 of them unrouted (clean run of
-# 8b32ede, seen only in the sign-off's parasitics check). It starts first.
-set design_buffers 0
-if { [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] && $::env(ECO_REPAIR_DESIGN) } {
-  start_reroute
-  set design_before [llength [$block getInsts]]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-  set design_buffers [expr { [llength [$block getInsts]] - $design_before }]
-}
-utl::info FLW 989 "$design_buffers buffers from slew and capacitance repair."
-
 # repair_design judges the wires by its own estimate, and left standard-cell
 # pins over the Liberty slew limit on the extracted wires (top run of 27
 # December: the net of _33365_ at 320.2 ps after the second pass). The
 # drivers of standard-cell pins whose slew on the extracted wires lies
 # within ECO_SLEW_SWAP_MARGIN percent of the limit go one threshold flavour
-# faster, which keeps their layout and their wires.
+# faster, which keeps their layout and their wires. The swaps come before
+# the slew repair, so that the repair buffers (and routes again) only what
+# a swap cannot mend, such as a net that a port drives.
 proc eco_faster_flavour { master } {
   foreach { slow fast } { _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL } {
     if { [string match *$slow $master] } {
@@ -143,20 +128,21 @@ proc eco_faster_flavour { master } {
   }
   return ""
 }
-set slew_swaps 0
-if { [env_var_exists_and_non_empty ECO_SLEW_SWAP_MARGIN] } {
-  set slew_limit [expr { $::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_SWAP_MARGIN) / 100.0) }]
-  set_max_transition $slew_limit [current_design]
+# Standard-cell pins whose slew on the extracted wires is over a limit, in
+# ps. Ports and the tiles' pins have no Liberty limit and are left out. The
+# limit is set on the design for the report only and lifted again after it.
+proc eco_slow_pins { limit_ps } {
+  set block [ord::get_db_block]
+  set_max_transition $limit_ps [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set slew_report [sta::redirect_string_end]
   set_max_transition 1e9 [current_design]
-  set slow_drivers [dict create]
+  set pins {}
   foreach line [split $slew_report "\n"] {
     if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
       continue
     }
-    # Standard-cell pins only: ports and the tiles' pins have no Liberty limit.
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if { [llength $pin] != 1 } {
       continue
@@ -165,6 +151,15 @@ if { [env_var_exists_and_non_empty ECO_SLEW_SWAP_MARGIN] } {
     if { $owner == "NULL" || [[$owner getMaster] isBlock] } {
       continue
     }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set slew_swaps 0
+if { [env_var_exists_and_non_empty ECO_SLEW_SWAP_MARGIN] } {
+  set slow_drivers [dict create]
+  foreach pin [eco_slow_pins [expr { $::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_SWAP_MARGIN) / 100.0) }]] {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
       if { $inst != "NULL" && ![[$inst getMaster] isBlock] } {
@@ -181,6 +176,39 @@ if { [env_var_exists_and_non_empty ECO_SLEW_SWAP_MARGIN] } {
   }
 }
 utl::info FLW 979 "Swapped $slew_swaps drivers of nets near the slew limit on the extracted wires to a faster threshold flavour."
+
+# ------------------------------------------------------------
+# Slew and capacitance repair
+# ------------------------------------------------------------
+# Repair before routing works on estimated wires, and detailed routing
+# detours long nets in the head and the spine, so a few inputs end over the
+# Liberty slew limit on the extracted wires (62 pins at SS, top run 14).
+# Buffers go in on the extracted parasitics and are routed below.
+# The incremental global route plans only the nets that change after it
+# starts: begun after the repair, it left the repair's new nets without
+# guides, and the detailed route left 13 of them unrouted (clean run of
+# 8b32ede, seen only in the sign-off's parasitics check). It starts first.
+# The repair, and with it the route, runs only where a standard-cell pin is
+# over the limit less the margin or a pin over its capacitance limit, once
+# the swaps are in.
+set design_buffers 0
+set repair_pins 0
+set cap_over 0
+if { [env_var_exists_and_non_empty ECO_REPAIR_DESIGN] && $::env(ECO_REPAIR_DESIGN) } {
+  set repair_pins [llength [eco_slow_pins [expr { $::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]]]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set cap_report [sta::redirect_string_end]
+  set cap_over [regexp -all {\(VIOLATED\)} $cap_report]
+  utl::info FLW 978 "$repair_pins standard-cell pins over the slew limit less $::env(ECO_SLEW_MARGIN)%, $cap_over pins over their capacitance limit."
+}
+if { $repair_pins > 0 || $cap_over > 0 } {
+  start_reroute
+  set design_before [llength [$block getInsts]]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  set design_buffers [expr { [llength [$block getInsts]] - $design_before }]
+}
+utl::info FLW 989 "$design_buffers buffers from slew and capacitance repair."
 
 # ------------------------------------------------------------
 # Hold repair

@@ -90,21 +90,26 @@ TOP_ECO_REPAIR_DESIGN ?= 1
 # their neighbours after the slew repair has judged them: in the top run of
 # 27 December (flow of 0384b87) the port net of scan_in[96] went from 217.5
 # to 322.1 ps at its buffer, and the net of _33365_ from 320.0 to 321.3 ps,
-# over the 320 ps limit. The second pass repairs on the first pass's
-# extraction and routes only what it changes; where nothing changes it
-# keeps the routing.
-TOP_ECO_ARGS = ECO_SDC=$(TOP_ROOT)/constraints/lku.sdc \
-	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN) ECO_SLEW_MARGIN=10 ECO_SWAP_ROUNDS=5 ECO_SWAP_PATHS=50 \
+# over the 320 ps limit. The second pass works on the first pass's
+# extraction and mends only what is over its bars: drivers within 3% of the
+# slew limit go a flavour faster, a pin still over the limit less 1% gets a
+# buffer, an endpoint under 2 ps of hold slack a delay buffer. A buffer
+# means routing again (about 45 minutes); where none is needed the routing
+# stands and the pass takes minutes.
+TOP_ECO_COMMON = ECO_SDC=$(TOP_ROOT)/constraints/lku.sdc \
+	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 \
+	  ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN) ECO_SWAP_ROUNDS=5 ECO_SWAP_PATHS=50 \
 	  ECO_SLEW_LIMIT_PS=320 ECO_SLEW_SWAP_MARGIN=3
+TOP_ECO_PASS1  = $(TOP_ECO_COMMON) ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+TOP_ECO_PASS2  = $(TOP_ECO_COMMON) ECO_SLEW_MARGIN=1 ECO_HOLD_MARGIN=2
 
 top-final: top-route
 	mkdir -p $(TOP_FINAL)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(TOP_RESULTS) $(TOP_ECO_ARGS)
+	  ECO_SOURCE=$(TOP_RESULTS) $(TOP_ECO_PASS1)
 	$(TOP_ECO) do-6_report
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco_2 \
-	  ECO_SOURCE=$(TOP_FINAL) $(TOP_ECO_ARGS)
+	  ECO_SOURCE=$(TOP_FINAL) $(TOP_ECO_PASS2)
 	$(TOP_ECO) do-6_report
 	$(TOP_ECO) do-gds
 	$${PYTHON_EXE:-python3} $(TOP_DIR)/merge_tile_gds.py $(TOP_FINAL)/6_1_merged.gds \
