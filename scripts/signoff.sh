@@ -10,9 +10,10 @@
 # and 47 GB:
 # - the tile's sign-off (4 jobs) and idle run (2) beside the top's layout
 #   (8 threads; its detailed routes peak at 22 to 31 GB);
-# - the top's sign-off (8 jobs) and idle run (2) beside the top's views (one
-#   flat session of up to 13 GB at a time, 4 threads) and the checks that
-#   read only the final databases and netlists;
+# - the top's sign-off (8 jobs) and idle run (2) beside the checks that
+#   read only the final databases and netlists, and beside the top's views
+#   (one flat session of up to 13 GB at a time, 4 threads) once the
+#   sign-off's mutant proofs have ended;
 # - last, the top's flat sessions of flat timing and of the Liberty check,
 #   three at a time (up to 13 GB each), then the verdicts that read both
 #   levels' sign-off outputs.
@@ -86,12 +87,23 @@ wait "$tile_signoff"
 ) &
 top_signoff=$!
 
-step top_views          make --no-print-directory top-views TOP_VIEW_JOBS=1
 step reset_x            make --no-print-directory reset-x
 step scan_shift         make --no-print-directory scan-shift
 step slvt_share         make --no-print-directory slvt-share
 step floorplan_tile     make --no-print-directory floorplan-check-tile-routed
 step floorplan_top      make --no-print-directory floorplan-check-top-routed
+
+# The top's views start once the sign-off has ended its mutant proofs, its
+# largest job, and 18 GB are free for a flat session of up to 13 GB; or once
+# the sign-off has ended.
+while kill -0 "$top_signoff" 2>/dev/null; do
+    if grep -Eq '^(PASS|FAIL|ERROR|N/A) +mutants ' "$log/signoff_top.log" 2>/dev/null &&
+       [ "$(awk '/MemAvailable/ { print int($2 / 1048576) }' /proc/meminfo)" -ge 18 ]; then
+        break
+    fi
+    sleep 20
+done
+step top_views          make --no-print-directory top-views TOP_VIEW_JOBS=1
 
 wait "$top_signoff"
 step view_parasitics    make --no-print-directory view-parasitics
