@@ -16,10 +16,11 @@ carries four engines, each a placement of this block. What is seen at the
 ports is defined in the interface definition, and the design in the
 specification.
 
-Both levels are signed off: the clean ``make signoff`` of commit ecd932c
-ends with SIGNOFF PASS for the tile and for the top, with nothing pending,
-and release 1.0 hands over that run's databases. Section 10 lists the known
-limits that the chip must allow for.
+Both levels are signed off: the clean ``SIGNOFF_RELEASE=1 make signoff``
+of commit 1f05c22 ends with SIGNOFF PASS for the tile and for the top, both
+with the release bars and with nothing pending, and release 1.1 hands over
+that run's databases and views. Section 10 lists the known limits that the
+chip must allow for.
 
 1. Block and views
 ==================
@@ -166,14 +167,13 @@ setup of 95.4 ps. The raw arc held 482.4 ps. The netlist needs 530.6 ps at
 early derate on the capture clock, and 7.0 ps for the 20 ps edge at the
 pin, which the raw model's sharp edge left out.
 
-The views that the current flow writes pass. The tile's, written from
-release 1.0's tile with the writer of 81ddb35, lie within +1.1 ps
+Release 1.1's views pass both, in its clean run (``SIGNOFF_RELEASE=1 make
+signoff`` of commit 1f05c22). The tile's lie within +1.1 ps
 (``row_data[46]``, setup at SS, 150 ps/40 ps/20 fF) and -0.9 ps (the same
 bit, hold) of the netlist on every bit, point and corner
-(``runs/excerpts/tile-liberty-check-1.1.txt``). The top's, written from
-the top rebuilt on the tile's new views (a scratch run, not yet a release),
-lie within +1.0 ps and -1.2 ps of the flat netlist
-(``runs/excerpts/lku-liberty-check-1.1.txt``). Release 1.0's top views were
+(``runs/excerpts/tile-liberty-check-1f05c22.txt``). The top's lie within
++1.1 ps (``scan_in[121]``, setup at SS, 150 ps/40 ps/20 fF) and -1.1 ps (``scan_in[11]``, hold at SS, the same point) of the flat netlist
+(``runs/excerpts/lku-liberty-check-1f05c22.txt``). Release 1.0's top views were
 optimistic by up to 141.1 ps in setup at ``scan_en`` at SS, where the flow's
 ``set_max_delay`` relaxation stood in for the pin's single-cycle arc, and
 by 94.2 ps in hold at ``m_axis_tvalid``, whose latest and earliest
@@ -298,9 +298,9 @@ since the tiles' flops sit inside their timing models. The flow
 clocks the top's flops, on average, when the tiles' flops are clocked. The
 stream ports' budgets count from the same mean arrival (section 4), so the
 host fabric's registers must be clocked with it. The figures of the clean
-run of commit ecd932c are given in the specification, section 5: at SS the
-top's own flops have a mean arrival of 504.2 ps (473.0 to 533.7 ps), at TT
-413.3 ps and at FF 365.3 ps.
+run of release 1.1 (commit 1f05c22) are given in the specification,
+section 5: at SS the top's own flops have a mean arrival of 489.2 ps (468.2
+to 522.6 ps), at TT 399.9 ps and at FF 352.8 ps.
 
 4. Port timing
 ==============
@@ -366,7 +366,7 @@ Item                            Value
 ==============================  ==================================================================
 Chains                          341. Bits 0 to 20 of ``scan_in`` and ``scan_out`` are the top's
                                 own chains, and bit 21 + 40 t + j is chain j of tile t
-Length                          at most 300 flops, and in the clean run of ecd932c at most 289
+Length                          at most 300 flops, and in the clean run of 1f05c22 at most 289
                                 on the top's own chains and 284 in the tile
 Shift                           ``scan_en`` and ``test_mode`` high, ``shift_clk`` at 10.0 ns on
                                 ``clk``, one bit a cycle
@@ -417,11 +417,11 @@ peak workload's power. It is shared as 1.0% for the tile and 1.0% for the
 top at the workload's power (specification, section 9.3).
 
 At the typical corner, one engine draws 326 mW at the peak, with the SRAM
-counted as 3 mW. Its standard cells draw 31.35 mW when idle with the clock
+counted as 3 mW. Its standard cells draw 31.44 mW when idle with the clock
 running, which is 10.0% of their 313.6 mW at the workload, against 14%. The
 drop at 1.25 times the peak is 1.70% on VDD (tile 0.486%, top 1.213%) and
 1.63% on VSS, against 3%. These figures come from ``make power-check`` in the
-clean run of commit ecd932c, and they rest on the SRAM's estimate (section
+clean run of commit 1f05c22 (release 1.1), and they rest on the SRAM's estimate (section
 9).
 
 8. Routing over the block and keep-outs
@@ -476,16 +476,12 @@ model before these figures are final.
 10. Known limits and open items
 ===============================
 
-Both levels are signed off. The clean ``make signoff`` of commit ecd932c
-built both levels and the views of release 1.0, and its sign-offs end with
-SIGNOFF PASS at the tile (28 checks) and at the top (30 checks);
-``signoff/pending`` holds no sign-off item. Release 1.0's Liberty views
-fail the project's Liberty checks (section 1.1); the current flow writes
-views that pass them, and a clean run of the current flow, release 1.1, is
-still to be made. The release checks from the same checkout
-give SIGNOFF PASS (28 checks) at the tile and SIGNOFF PASS (30 checks) at the top. The project's own
-checks pass on that run: flat timing (setup +1.2 ps at SS, hold
-+6.2 ps at FF), the clock window, the power check, scan shift,
+Both levels are signed off. The clean ``SIGNOFF_RELEASE=1 make signoff``
+of commit 1f05c22 built both levels and the views of release 1.1, and its
+sign-offs, run with the release bars, end with SIGNOFF PASS at the tile (28
+checks) and at the top (30 checks); ``signoff/pending`` holds no item. The
+project's own checks pass on that run: both Liberty checks (section 1.1),
+flat timing (setup +24.9 ps at SS, hold +6.2 ps at FF), the clock window, the power check, scan shift,
 reset, SLVT share and the floorplan rules.
 
 The following limits stand, and none is a sign-off miss.
@@ -497,16 +493,15 @@ Scan test of the gates      faults in the clock gates' enable logic cannot be de
                             (section 6)
 SRAM                        typical-only abstract model with no layout, so its timing and power
                             are estimates (section 9)
-Liberty views               release 1.0's views of both levels are optimistic against their
-                            netlists (section 1.1); the views written by the current flow are
-                            measured on their netlists and meet the checks' 5 ps bound, and
-                            release 1.1 is to hand them over; their check arcs hold the block's
-                            own 5% derates, and the two clock-to-output arcs of an output are
-                            told apart by ``sdf_cond`` alone
+Liberty views               measured on their netlists and within the checks' 5 ps bound
+                            (section 1.1), judged up to 150 ps of input transition, 40 ps at the
+                            clock pin and 20 fF of load; their check arcs hold the block's own
+                            5% derates, and the two clock-to-output arcs of an output are told
+                            apart by ``sdf_cond`` alone; release 1.0's views are optimistic
 Parasitics views            the three corners' SPEF files are one extraction, since the platform's
                             rules hold one corner (section 1)
-Timing margin               the top closes with +1.1 ps of setup at SS and +6.6 ps of hold at FF
-                            (flat: +1.2 ps and +6.2 ps)
+Timing margin               the top closes with +24.9 ps of setup at SS and +8.8 ps of hold at FF
+                            (flat: setup +24.9 ps at SS, hold +6.2 ps at FF)
 Supply pins of the          only the strap ends at the outline (section 8)
 abstract
 Surviving mutants           five mutants survive the bench at the tile and the top, and one more at

@@ -299,10 +299,10 @@ VSS    this grid without the head-edge      7.52 mV, in the head
 VSS    this grid                            5.99 mV (0.86%), at tile 5
 =====  ===================================  ====================================
 
-The sign-off of the clean run of commit ecd932c, on this grid with the
-stacks' 96 nm cut pitch, reads 6.03 mV (0.862%) on VDD at ``u_tile_3`` and
-5.85 mV (0.836%) on VSS at ``u_tile_4``, within the top's 1.0%
-(Results of the sign-off run, section 4).
+The sign-off of release 1.1's clean run (commit 1f05c22), on this grid
+with the stacks' 96 nm cut pitch, reads 6.03 mV (0.862%) on VDD at ``u_tile_3`` and
+5.85 mV (0.836%) on VSS at ``u_tile_4``, within the top's 1.0%, as in
+release 1.0 (Results of the sign-off run, section 4).
 
 10. Budgets
 ===========

@@ -95,8 +95,8 @@ the leaf net itself, their 50 fF gave the leaf's far flops 66.6 ps of clock
 slew at TT in top run 15). The port delays count from the registers' mean arrival, so the
 constraints are read again once the delays are in.
 
-The following table gives the clock as measured in the clean run of commit
-ecd932c (routed and extracted: the views' mean flop arrival, and the flat
+The following table gives the clock as measured in the clean run of
+release 1.1, commit 1f05c22 (routed and extracted: the views' mean flop arrival, and the flat
 clock window of ``make clock-window``). The chip's clock tree balances the
 block to the mean flop arrival of the top's own flops, which the top's views
 state for each corner.
@@ -106,10 +106,10 @@ Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
 Tile, mean flop arrival from its pin   240.1 ps    190.3 ps    165.3 ps
 Tile, first to last flop               34.0 ps     33.3 ps     35.6 ps
-Top's own flops, mean arrival          504.2 ps    413.3 ps    365.3 ps
-Top's own flops, first to last         60.7 ps     72.0 ps     82.6 ps
-Latest flop, flat, from ``clk``        554.7 ps    n/a         408.6 ps
-Arrival window, flat                   64.2 ps     n/a         82.9 ps
+Top's own flops, mean arrival          489.2 ps    399.9 ps    352.8 ps
+Top's own flops, first to last         54.4 ps     57.3 ps     71.9 ps
+Latest flop, flat, from ``clk``        543.6 ps    n/a         401.2 ps
+Arrival window, flat                   54.3 ps     n/a         72.2 ps
 =====================================  ==========  ==========  ==========
 
 6. Reset

@@ -331,3 +331,12 @@ outputs, 33 ps off before, lie within 0.6 ps. ``scan_out[24]``'s tables
 take a wire slope of 1.93 ps/fF (rising) beyond the raw table's.
 
 
+
+8. Release 1.1
+--------------
+
+The clean run of release 1.1 (``SIGNOFF_RELEASE=1 make signoff`` of commit
+1f05c22, 28 December) ran the committed flow of sections 5 and 6: the
+tile's views of the writer of 81ddb35, and the top's ECO in two passes with
+the swap ahead of the repair. Its verdicts, both levels' Liberty figures
+and the top's margins are in ``runs/release-1.1.rst``.

@@ -11,69 +11,69 @@ multipliers each) in two mirrored rows about a central spine, and a top level
 (`lku`) with the stream interfaces, the multiplicity histogram in one SRAM and
 the in-order collector in the west head.
 
-![Routed top level of the clean run of ecd932c: eight tiles (as their abstracts), the spine, the channels, the west head and the clock trunk](runs/top_route.png)
+![Routed top level of the clean run of release 1.1 (commit 1f05c22): eight tiles (as their abstracts), the spine, the channels, the west head and the clock trunk](runs/top_route.png)
 
-The design is **signed off at both levels**. One `make signoff` of commit
-ecd932c ran from a clean checkout (312 minutes,
-[runs/clean-signoff.rst](runs/clean-signoff.rst), section 7), and its last
-line reads `signoff: 18 passed, 0 failed, 312 min`. The tile's sign-off says **SIGNOFF PASS**
-(28 checks passed) and the top's **SIGNOFF PASS** (30 checks passed), with
-nothing pending: setup +1.1 ps at SS and hold +6.6 ps at FF at the top,
-+50.9 ps and +3.7 ps in the tile, DRC, LVS by trace and routing clean, drop
-0.862% at the top. The project's own checks pass on the same run: flat
-timing through both levels, the clock window, the power check, scan
-shift, reset, SLVT share and the floorplan rules.
+**Release 1.1 is commit 1f05c22.** One `SIGNOFF_RELEASE=1 make signoff` of
+that commit ran from a clean clone on 28 December
+([runs/release-1.1.rst](runs/release-1.1.rst)), and its last line reads
+`signoff: 21 passed, 0 failed, 415 min`. Both sign-offs ran with the release bars: the tile's says
+**SIGNOFF PASS** (28 checks) and the top's **SIGNOFF PASS** (30 checks), with nothing pending:
+setup +24.9 ps at SS and hold +8.8 ps at FF at the top, +50.9 ps
+and +3.7 ps in the tile, DRC, LVS by trace and routing clean, drop
+0.862% at the top. The project's own checks pass on the same run, both
+Liberty checks among them: the tile's views lie within +1.1 / -0.9 ps of the
+tile's netlist and the top's within +1.1 / -1.1 ps of the flat netlist, at
+three operating points and three corners (release 1.0's: up to +74.7 ps
+and +141.1 ps optimistic). The views of both levels are listed with sizes
+and digests in [runs/views-list.txt](runs/views-list.txt), and every
+sign-off figure of the run is in [doc/results.rst](doc/results.rst).
 
-The Liberty views are now written true to their netlists at both levels,
-and two checks of the project judge them in `make signoff`
-([runs/views-1.1.rst](runs/views-1.1.rst), and Status below). Release 1.1,
-whose clean run builds both levels on these views, is not yet made.
-
-Release 1.0 is commit ecd932c, handed off as that run's databases. `signoff run
---release` from the same checkout says SIGNOFF PASS (28 checks) for the tile and
-SIGNOFF PASS (30 checks) for the top ([runs/release-1.0.rst](runs/release-1.0.rst)). Its
-views are listed with sizes and digests in
-[runs/views-list.txt](runs/views-list.txt), and its results are in
-[doc/results.rst](doc/results.rst). The release 1.0 documents land in the
-commit that carries this README.
+Release 1.1 changes the views, the checks and the top's flow from release
+1.0, not the RTL or the tile: the tile's final database is release 1.0's
+byte for byte, and the top is built again on the tile's new views
+([runs/release-1.1.rst](runs/release-1.1.rst), section 1). Release 1.0 is
+commit ecd932c ([runs/release-1.0.rst](runs/release-1.0.rst)); its views
+fail both Liberty checks ([runs/views-1.1.rst](runs/views-1.1.rst)).
 
 ## Targets and results
 
-Each figure comes from the clean run of commit ecd932c ("clean run"): its
-sign-offs, its own checks and the release checks from the same checkout.
-The runs are described in [runs/](runs/README.md), and every sign-off
-figure of the clean run is in [doc/results.rst](doc/results.rst).
+Each figure comes from the clean run of release 1.1 ("release run"):
+`SIGNOFF_RELEASE=1 make signoff` of commit 1f05c22 from a clean clone, 28
+December, whose sign-offs ran with the release bars. The runs are described
+in [runs/](runs/README.md), and every sign-off figure of the release run is
+in [doc/results.rst](doc/results.rst). The tile is release 1.0's database
+byte for byte, so its figures are those of release 1.0.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both levels' sign-offs | ecd932c |
-| Bench, both levels | every run passes | 15 of 15 bench items on the RTL and 24 of 24 gate-level items on the synthesized and final netlists, at each level | clean run | ecd932c |
-| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 93.3% (28 of 30) and 90.0% (18 of 20); survivors listed under Status | clean run | ecd932c |
-| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | clean run | ecd932c |
-| Setup and hold, tile | no violation | setup +50.9 ps at SS, hold +3.7 ps at FF (after the ECO's 8 hold buffers) | clean run | ecd932c |
-| Setup and hold, top | no violation | setup +1.1 ps at SS, hold +6.6 ps at FF and +14.1 ps at TT (after the ECO's 164 hold buffers, 39 slew buffers and 192 swaps) | clean run | ecd932c |
-| Flat timing through the hierarchy | no violation | setup +1.2 ps at SS, hold +6.2 ps at FF, both modes, 96,563 flops | `make flat-timing` in the clean run | ecd932c |
-| Clock insertion delay | at most 600 ps at SS | flat 554.7 ps at SS, 408.6 ps at FF; tile alone 239.8 ps mean | `make clock-window` in the clean run | ecd932c |
-| Clock arrival window, flat | at most 100 ps | 64.2 ps at SS, 82.9 ps at FF; port skew at the top 17.0 ps at SS | `make clock-window`; top sign-off | ecd932c |
-| Clock-pin slew at typical | at most 60 ps | tile 27.7 ps; top 40.3 ps | clean run | ecd932c |
-| Slew at SS | at most 320 ps | tile: 0 pins over, worst 306.8 ps; top: 0 pins over, worst 316.0 ps | clean run | ecd932c |
-| SLVT share of cells | at most 35% at each level | tile 24.7%, top 5.9% | `make slvt-share` in the clean run | ecd932c |
-| Scan chain length and rules | at most 300 flops | floorplan and scan rules pass on both routed databases (16 of 16, 22 of 22) | clean run | ecd932c |
-| Scan shift through every chain | every chain shifts | tile 40 chains (longest 284), top 341 chains (longest 289) | `make scan-shift` in the clean run | ecd932c |
-| No control output unknown after reset | none | none: tile RTL, top RTL and the tile's final netlist | `make reset-x` in the clean run | ecd932c |
-| Static IR drop at the workload | at most 1.0% a level | tile 0.345% (VDD) and 0.324% (VSS); top 0.862% (6.03 mV, at tile 3) and 0.836% (5.85 mV, at tile 4), fed at the bumps | clean run | ecd932c |
-| Static IR drop per rail at 1.25 x peak | at most 3% | VDD 1.70% (tile 0.486% + top 1.213%), VSS 1.63% (tile 0.455% + top 1.177%): workload drops x 384/341 x 1.25; each level within its 1.5% | `make power-check` in the clean run | ecd932c |
-| Idle standard-cell power | at most 14% of the workload's | 10.0% (31.35 of 313.6 mW); peak 326 mW with the SRAM at 3 mW | `make power-check` in the clean run | ecd932c |
-| Power at the workload | (the drop's input) | tile 36.95 mW; top 319.6 mW with the tiles and the SRAM | clean run | ecd932c |
-| DRC, LVS by trace and routing, tile | clean | DRC, LVS by trace and routing pass | clean run | ecd932c |
-| DRC, LVS by trace and routing, top | clean | DRC (415 of 2,072 windows drawn), LVS by trace and routing pass; 0 router violations, every signal net routed | clean run | ecd932c |
-| Equivalence with the synthesized netlist | every point | tile 5 of 5 items, top 6 of 6 items; the RTL check passes at both levels | clean run | ecd932c |
-| Release check | SIGNOFF PASS at each level | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (30 checks) | `signoff run --release` on the clean run's databases | ecd932c |
-| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | 34 files, 1.15 GB ([runs/views-list.txt](runs/views-list.txt)); the three SPEF files of a level are one extraction, since the platform's rules hold one corner | clean run | ecd932c |
-| Tile Liberty against the tile's netlist | within 5 ps both ways (project check) | release 1.0's views FAIL: optimistic by up to 48.2 ps in setup at ``scan_en`` (74.7 ps at 150 ps input transition) and 19.0 ps in hold at ``term_data[69]``, SS; the current flow's views PASS: +1.1 ps to -0.9 ps at three operating points and three corners | `make tile-liberty-check` on the same tile, 27 December ([runs/views-1.1.rst](runs/views-1.1.rst)) | 483a276 |
-| Top Liberty against the flat netlist | within 5 ps both ways (project check) | release 1.0's views FAIL: optimistic by up to 141.1 ps in setup at ``scan_en`` (SS, its relaxed setup arc) and 94.2 ps in hold at ``m_axis_tvalid``; the current flow's views, measured flat, PASS: +1.0 ps to -1.2 ps at three operating points and three corners, on the top rebuilt on the tile's new views | `make lku-liberty-check`, 27 December ([runs/views-1.1.rst](runs/views-1.1.rst)) | 483a276 |
-| Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 72,781 placed, 10,944 um2 at 51.3% | clean run | ecd932c |
-| Outline, die area goals | tile at most 22,100 um2, top at most 206,000 um2 | tile 22,094 um2, top 205,318 um2; goals pass | clean run | ecd932c |
+| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both levels' sign-offs | 1f05c22 |
+| Bench, both levels | every run passes | 15 of 15 bench items on the RTL and 24 of 24 gate-level items on the synthesized and final netlists, at each level | release run | 1f05c22 |
+| Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 93.3% (28 of 30) and 90.0% (18 of 20); survivors listed under Status | release run | 1f05c22 |
+| Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | release run | 1f05c22 |
+| Setup and hold, tile | no violation | setup +50.9 ps at SS, hold +3.7 ps at FF (after the ECO's 8 hold buffers) | release run | 1f05c22 |
+| Setup and hold, top | no violation | setup +24.9 ps at SS, hold +8.8 ps at FF and +15.9 ps at TT, on the tile's new views (after the ECO's two passes: 62 slew buffers, 99 hold buffers, 271 threshold swaps, 13 of them for slew) | release run | 1f05c22 |
+| Flat timing through the hierarchy | no violation | setup +24.9 ps at SS, hold +6.2 ps at FF (inside the tiles), both modes, 96,563 flops | `make flat-timing` in the release run | 1f05c22 |
+| Clock insertion delay | at most 600 ps at SS | flat 543.6 ps at SS, 401.2 ps at FF; tile alone 239.8 ps mean | `make clock-window` in the release run | 1f05c22 |
+| Clock arrival window, flat | at most 100 ps | 54.3 ps at SS, 72.2 ps at FF; port skew at the top 17.3 ps at FF | `make clock-window`; top sign-off | 1f05c22 |
+| Clock-pin slew at typical | at most 60 ps | tile 27.7 ps; top 47.3 ps | release run | 1f05c22 |
+| Slew at SS | at most 320 ps | tile: 0 pins over, worst 306.8 ps; top: 0 pins over, worst 313.3 ps | release run | 1f05c22 |
+| SLVT share of cells | at most 35% at each level | tile 24.7%, top 6.1% | `make slvt-share` in the release run | 1f05c22 |
+| Scan chain length and rules | at most 300 flops | floorplan and scan rules pass on both routed databases (16 of 16, 22 of 22) | release run | 1f05c22 |
+| Scan shift through every chain | every chain shifts | tile 40 chains (longest 284), top 341 chains (longest 289) | `make scan-shift` in the release run | 1f05c22 |
+| No control output unknown after reset | none | none: tile RTL, top RTL and the tile's final netlist | `make reset-x` in the release run | 1f05c22 |
+| Static IR drop at the workload | at most 1.0% a level | tile 0.345% (VDD) and 0.324% (VSS); top 0.862% (6.03 mV, at tile 3) and 0.836% (5.85 mV, at tile 4), fed at the bumps | release run | 1f05c22 |
+| Static IR drop per rail at 1.25 x peak | at most 3% | VDD 1.70% (tile 0.486% + top 1.213%), VSS 1.63% (tile 0.455% + top 1.177%): workload drops x 384/341 x 1.25; each level within its 1.5% | `make power-check` in the release run | 1f05c22 |
+| Idle standard-cell power | at most 14% of the workload's | 10.0% (31.44 of 313.6 mW); peak 326 mW with the SRAM at 3 mW | `make power-check` in the release run | 1f05c22 |
+| Power at the workload | (the drop's input) | tile 36.95 mW; top 319.6 mW with the tiles and the SRAM | release run | 1f05c22 |
+| DRC, LVS by trace and routing, tile | clean | DRC, LVS by trace and routing pass | release run | 1f05c22 |
+| DRC, LVS by trace and routing, top | clean | DRC (415 of 2,072 windows drawn), LVS by trace and routing pass; 0 router violations, every signal net routed | release run | 1f05c22 |
+| Equivalence with the synthesized netlist | every point | tile 5 of 5 items, top 6 of 6 items; the RTL check passes at both levels | release run | 1f05c22 |
+| Release bars | SIGNOFF PASS at each level | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (30 checks), both with `--release` | release run | 1f05c22 |
+| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | 34 files, 1.15 GB ([runs/views-list.txt](runs/views-list.txt)); the three SPEF files of a level are one extraction, since the platform's rules hold one corner | release run | 1f05c22 |
+| Tile Liberty against the tile's netlist | within 5 ps both ways (project check) | PASS: +1.1 ps to -0.9 ps over 340 bits, three operating points and three corners (release 1.0's views: up to +48.2 ps in setup at ``scan_en``, +74.7 ps at 150 ps input transition, and +19.0 ps in hold) | `make tile-liberty-check` in the release run | 1f05c22 |
+| Top Liberty against the flat netlist | within 5 ps both ways (project check) | PASS: +1.1 ps (``scan_in[121]``, setup, SS) to -1.1 ps (``scan_in[11]``, hold, SS), both at 150 ps/40 ps/20 fF, over 944 bits, three operating points and three corners (release 1.0's views: up to +141.1 ps in setup at ``scan_en`` and +94.2 ps in hold at ``m_axis_tvalid``) | `make lku-liberty-check` in the release run | 1f05c22 |
+| Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 72,781 placed, 10,944 um2 at 51.3% | release run | 1f05c22 |
+| Outline, die area goals | tile at most 22,100 um2, top at most 206,000 um2 | tile 22,094 um2, top 205,318 um2; goals pass | release run | 1f05c22 |
 
 ## Status
 
@@ -83,33 +83,39 @@ both levels with its three changes after freeze, the self-checking bench,
 constraints by mode for both levels, synthesis with scan flops and root
 clock gates, floorplans and power grids designed from the data flow and
 the bump array, both levels through routing, ECO, GDS and hand-off views
-from one clean run, both levels signed off in that run, the integration
-notes, and the project's own checks, each seen to fail on a bad input
+from one clean run, both levels signed off in that run with the release
+bars, Liberty views true to their netlists at both levels with two checks
+that judge them, the integration notes, and the project's own checks, each
+seen to fail on a bad input
 ([runs/clock-plan.rst](runs/clock-plan.rst),
 [runs/top-grid.rst](runs/top-grid.rst),
 [runs/tile-route.rst](runs/tile-route.rst),
 [runs/top-place.rst](runs/top-place.rst),
 [runs/clean-signoff.rst](runs/clean-signoff.rst),
-[runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending: `signoff/pending`
-is gone, since the Liberty checks pass on the views that the current flow
-writes ([runs/views-1.1.rst](runs/views-1.1.rst)); release 1.0's views
-fail them, and release 1.1 is to replace them.
+[runs/views-1.1.rst](runs/views-1.1.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst),
+[runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending:
+there is no `signoff/pending`.
 
 Open, and known limits (none of them a sign-off miss):
 
-- The top's setup slack at SS is +1.1 ps and its hold slack at FF +6.6 ps
-  (flat: +1.2 ps and +6.2 ps): the design closes with little margin,
-  on the stream output path (``m_axis_tready`` into the collector) for
-  setup and inside the tiles for flat hold.
-- Release 1.0's Liberty views are optimistic against their netlists at both
-  levels (rows above). The current flow writes views that meet the checks'
-  5 ps bound, and the top rebuilt on the tile's new views passes its
-  sign-off's timing and physical checks (a scratch run, the record's section
-  6); release 1.1, one clean `make signoff` of the current flow with both
-  Liberty checks and the release bars, is not yet made. The views' check
-  arcs hold the block's own 5% derates, and the two clock-to-output arcs of
-  an output are told apart by `sdf_cond` alone (the integration notes,
-  section 1.1).
+- The top's hold slack at FF is +8.8 ps and its setup slack at SS +24.9 ps
+  (flat: +24.9 ps and +6.2 ps, the latter inside the tiles): hold closes
+  with little margin, on a scan path in the dealer at FF.
+- The clean run takes about seven hours (415 minutes in the release run,
+  whose flat sessions were started by hand in its checkout as soon as their
+  inputs were there; [runs/release-1.1.rst](runs/release-1.1.rst), section
+  2). The top's second ECO pass routed again (4 slew buffers) and so took
+  about 45 minutes.
+- `runs/signoff.csv`, which the sign-off's `record` check reads, still
+  holds the top's figures of an earlier run (setup +5.6 ps, hold -8.0 ps),
+  within the check's 2% of the period of the release run's; the release
+  run did not write it (`--record`), so the next sign-off of the top
+  should.
+- The views' check arcs hold the block's own 5% derates, and the two
+  clock-to-output arcs of an output are told apart by `sdf_cond` alone; the
+  Liberty checks judge the views up to 150 ps of input transition, 40 ps at
+  the clock pin and 20 fF of load (the integration notes, section 1.1).
 - The SRAM is the platform's abstract register file with a typical-only
   timing view and no layout: paths through it, its power and the drop
   near it are estimates.
@@ -162,38 +168,31 @@ tile's flow through global placement with its placement checks,
 `signoff run --early` and the floorplan and scan rules (with their bad-input
 test), and the top's synthesis with `signoff run --early` on tile views
 written from that placement. The steps run in three lanes side by side (7, 4
-and 4 threads); a fresh clone of c0edd9d with an empty HOME took 12.5
-minutes (CI dry run 9, [runs/own-checks.rst](runs/own-checks.rst), sixth
-pass: 14 passed). The top's mutant
+and 4 threads); a fresh clone of 1f05c22 with an empty HOME took 12.5
+minutes (CI dry run 10, [runs/README.md](runs/README.md): 15 passed). The top's mutant
 proofs need about 21 GB of free memory.
 
-The full sign-off, from a clean checkout, took 312 minutes on 15 cores with
-47 GB of memory in the clean run of ecd932c (the tile to its views 120
-minutes, the top to global route 15 beside the tile's sign-off of 32, the
-top's detailed route, ECO and GDS 73, the top's sign-off 44 and the flat
-checks after it 39); the detailed routes peak at 18 to 25 GB. The steps
-added since take more, from the trial runs of 27 December
-([runs/views-1.1.rst](runs/views-1.1.rst)): the top's second ECO pass
-about 48 minutes (its detailed route peaked at 30 GB), the top's views,
-measured flat, about 20 minutes with two corners side by side, and the
-top's Liberty check about 15 minutes with two sessions side by side. Large jobs
-beside it run the machine out of memory: a release check beside the top's
-sign-off or beside flat timing was stopped by the kernel in that run:
+The full sign-off, from a clean checkout, took 415 minutes on 15 cores with
+47 GB of memory in the clean run of release 1.1 (commit 1f05c22,
+[runs/release-1.1.rst](runs/release-1.1.rst)): the tile to its views 135 minutes, the top to global route 13 beside the tile's sign-off of 27 and its Liberty check of 4, the top's detailed route, ECO in two passes and GDS 162, the top's sign-off 48 with the release bars, the top's views 71 beside it (19 of them held while the sign-off's mutant proofs ran), and the top's seven flat sessions, which ended 55 minutes after the sign-off (made by hand in the run's checkout as soon as their inputs were there, [runs/release-1.1.rst](runs/release-1.1.rst), section 2). The detailed
+routes peak at 18 to 31 GB:
 
-    make signoff
+    SIGNOFF_RELEASE=1 make signoff
 
-It builds the tile to GDS with its ECO and writes the tile's hand-off views,
-builds the top up to global route while the tile's sign-off runs beside it,
-then the top's detailed route, ECO and GDS (not beside the tile's
-sign-off, since a detailed route beside other large jobs ran the machine
-out of memory), writes the top's views,
-runs `signoff` on the top and again on both levels for the power of the idle
-run, and then the project's own checks: `flat-timing`, `clock-window`,
-`slvt-share`, `power-check`, `scan-shift`, `reset-x`, the floorplan and
-scan rules on both routed databases, and both levels' Liberty views
-against their netlists (`tile-liberty-check`, `lku-liberty-check`). With
+It builds the tile to GDS with its ECO and writes the tile's hand-off views;
+runs the tile's sign-off (with its idle run) and then the tile's Liberty
+check beside the top's layout (synthesis to GDS, with the ECO's two
+passes); then the top's sign-off and idle run beside the top's views and
+the checks that read only the final databases and netlists (`reset-x`,
+`scan-shift`, `slvt-share`, the floorplan and scan rules on both routed
+databases); then the top's seven flat sessions, three at a time, and the
+verdicts that read both levels' sign-off outputs: `flat-timing`,
+`clock-window`, `power-check` and `lku-liberty-check`. With
 `SIGNOFF_RELEASE=1` both levels' sign-offs run with the release bars, so
-that the one run gives the release checks as well. Each step's log is in
+that the one run gives the release checks as well; without it they run
+with the normal bars. Large jobs beside the top's sign-off run the machine
+out of memory (a release check beside it was stopped by the kernel in the
+clean run of release 1.0). Each step's log is in
 `build/signoff_run/`, and the last line gives the count of passed and failed
 steps. Every check that the project writes has a bad-input test (`make
 timing-bad-inputs`, `power-check-bad-inputs`, `slvt-share-bad-inputs`,
@@ -209,7 +208,7 @@ and the mean flop arrival at each corner) of both levels go to
 signoff` writes them; by hand, `make views` writes them from the final
 databases and `make view-parasitics` adds each corner's SPEF from the
 sign-offs. `make views-list` writes the list of the views with sizes and
-digests ([runs/views-list.txt](runs/views-list.txt) for release 1.0):
+digests ([runs/views-list.txt](runs/views-list.txt) for release 1.1):
 
     make views view-parasitics views-list
 
