@@ -140,6 +140,7 @@ layout; their figures are in [function](function.rst).
 | top Liberty against the flat netlist, writer of 81ddb35 | the rebuilt top (scratch), check of 483a276 | PASS at three points and three corners: +1.0 ps to -1.2 ps | [excerpt](excerpts/lku-liberty-check-1.1.txt) |
 | release 1.0's top views written again | the release's final database (4c731d5b) and tile views, flow of df81616 | SHA-256 of the three Liberty files equal to runs/views-list.txt; the before figures of the top's Liberty check use them | [views-1.1](views-1.1.rst) |
 | release 1.0's top on the tile's new views, scratch sign-off | the release's final database, signoff --only timing, tile views of f86620a | slack PASS: setup +1.1 ps (SS), hold +6.6 ps (FF), as in release 1.0; tile-boundary rows found agree with flat within 1.4 ps | [views-1.1](views-1.1.rst) |
+| top ECO pass 2 as committed, scratch (eco4) | the scratch top after eco3, eco.tcl of 1f05c22 with pass 2's bars | 0 swaps, 0 pins over the bar, 0 buffers, no route; under a minute | [release-1.1](release-1.1.rst) |
 | CI dry run 10, fresh clone, empty HOME | 1f05c22 | 15 passed, 0 failed, 750 s | [release-1.1](release-1.1.rst) |
 | release run, tile | SIGNOFF_RELEASE=1 make signoff of 1f05c22, clean clone | 6_final.odb equal to release 1.0's (SHA-1 2e00e374); sign-off with the release bars: SIGNOFF PASS, 28 passed; setup +50.9 ps, hold +3.7 ps | [release-1.1](release-1.1.rst) |
 | release run, top | the same run, top on the tile's new views | ECO pass 1: 58 slew, 99 hold buffers, 249 swaps; pass 2: 4 slew buffers, 22 swaps; 0 router violations; sign-off with the release bars: SIGNOFF PASS, 30 passed; setup +24.9 ps (SS), hold +8.8 ps (FF), worst slew 313.3 ps | [release-1.1](release-1.1.rst) |
