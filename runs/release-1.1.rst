@@ -49,7 +49,10 @@ December), so a second pass works on the first pass's extraction. Both
 passes first move the drivers of standard-cell pins within 3% of the slew
 limit to a faster threshold flavour, which keeps the routing; the second
 pass buffers only a pin still over the limit less 1% or an endpoint under
-2 ps of hold slack, and otherwise keeps the routing.
+2 ps of hold slack, and otherwise keeps the routing. Run on the scratch top
+of 27 December after its third pass (scratch variant ``eco4``), the second
+pass as committed found nothing over its bars, kept the routing and took
+under a minute.
 
 **The clean run's schedule.** ``make signoff`` runs the top's layout beside
 the tile's sign-off, the top's views beside the top's sign-off, and the
