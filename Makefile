@@ -11,6 +11,7 @@ include flow/top/top.mk
 include scripts/simulation.mk
 include scripts/timing.mk
 include scripts/power.mk
+include eco/eco.mk
 
 TILE_DB_GP   = build/tile_ci/results/asap7/lku_tile/base/3_3_place_gp.odb
 TILE_DB_PL   = build/tile/results/asap7/lku_tile/base/3_place.odb
@@ -117,12 +118,14 @@ views: tile-views top-views
 
 # The hand-off SPEF of each corner is the sign-off's own extraction of that
 # corner, taken once the level's sign-off has run.
-VIEW_SIGNOFF ?= build/signoff
+VIEW_SIGNOFF_TILE ?= build/signoff/lku_tile
+VIEW_SIGNOFF_TOP  ?= build/signoff/lku
 view-parasitics:
-	for level in lku_tile lku; do \
+	for level in lku_tile:$(VIEW_SIGNOFF_TILE) lku:$(VIEW_SIGNOFF_TOP); do \
+	  name=$${level%%:*}; \
 	  for corner in SS FF TT; do \
 	    lower=$$(echo $$corner | tr A-Z a-z); \
-	    cp $(VIEW_SIGNOFF)/$$level/parasitics/$$corner.spef $(VIEW_DIR)/$$level/$${level}_$$lower.spef || exit 1; \
+	    cp $${level#*:}/parasitics/$$corner.spef $(VIEW_DIR)/$$name/$${name}_$$lower.spef || exit 1; \
 	  done; \
 	done
 

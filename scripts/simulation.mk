@@ -8,6 +8,7 @@ FLOW_HOME        ?= /opt/orfs/flow
 TILE_NETLIST     ?= build/tile/results/asap7/lku_tile/eco/6_final.v
 TOP_NETLIST      ?= build/top/results/asap7/lku/eco/6_final.v
 RESET_NETLIST    ?= $(TILE_NETLIST)
+RESET_RTL        ?= $(SIMULATION_ROOT)/rtl
 SIMULATION_WORK  ?= $(SIMULATION_ROOT)/build/simcheck
 SCAN_MAX_LENGTH  ?= 300
 SIMULATION_JOBS  ?= 4
@@ -35,7 +36,7 @@ scan-shift-bad-input:
 # says so.
 reset-x:
 	$(SIMULATION_PYTHON) $(SIMULATION_ROOT)/tb/reset/reset_x.py --work $(SIMULATION_WORK)/reset \
-	  --platform $(FLOW_HOME)/platforms/asap7 --jobs $(SIMULATION_JOBS) \
+	  --rtl $(RESET_RTL) --platform $(FLOW_HOME)/platforms/asap7 --jobs $(SIMULATION_JOBS) \
 	  $(if $(RESET_NETLIST),--tile-netlist $(RESET_NETLIST))
 
 reset-x-bad-input:

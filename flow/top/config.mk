@@ -13,8 +13,10 @@ export PLATFORM          = asap7
 export DESIGN_NAME       = lku
 export DESIGN_NICKNAME   = lku
 
-TILE_RTL                 = $(wildcard $(PROJECT_ROOT)/rtl/lku_tile*.sv $(PROJECT_ROOT)/rtl/lku_mul*.sv)
-TOP_RTL                  = $(sort $(filter-out $(TILE_RTL),$(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+# A patched copy of the RTL can be built by pointing TOP_RTL_DIR at it.
+TOP_RTL_DIR             ?= $(PROJECT_ROOT)/rtl
+TILE_RTL                 = $(wildcard $(TOP_RTL_DIR)/lku_tile*.sv $(TOP_RTL_DIR)/lku_mul*.sv)
+TOP_RTL                  = $(sort $(filter-out $(TILE_RTL),$(wildcard $(TOP_RTL_DIR)/*.sv)))
 TOP_PACKAGES             = $(filter %_pkg.sv,$(TOP_RTL))
 export VERILOG_FILES     = $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(TOP_RTL))
 export SDC_FILE          = $(PROJECT_ROOT)/constraints/lku.sdc

@@ -18,7 +18,7 @@ TOP_ORFS         = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) 
                    DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
                    TILE_ABSTRACT=$(TILE_ABSTRACT)
 
-.PHONY: top-synth top-floorplan top-place top-report top-route-trial top-cts top-grt top-route top-final \
+.PHONY: top-synth top-floorplan top-place top-report top-route-trial top-cts top-grt top-route top-final top-eco top-merge \
         top-clean top-clean-synth top-clean-floorplan top-clean-place
 
 # ------------------------------------------------------------
@@ -103,7 +103,12 @@ TOP_ECO_COMMON = ECO_SDC=$(TOP_ROOT)/constraints/lku.sdc \
 TOP_ECO_PASS1  = $(TOP_ECO_COMMON) ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 TOP_ECO_PASS2  = $(TOP_ECO_COMMON) ECO_SLEW_MARGIN=1 ECO_HOLD_MARGIN=2
 
-top-final: top-route
+top-final: top-eco
+	$(TOP_MERGE)
+
+# The tile's GDS is read only here, so that make signoff can run the top's
+# ECO before the tile's layout has ended.
+top-eco: top-route
 	mkdir -p $(TOP_FINAL)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(TOP_RESULTS) $(TOP_ECO_PASS1)
@@ -112,8 +117,12 @@ top-final: top-route
 	  ECO_SOURCE=$(TOP_FINAL) $(TOP_ECO_PASS2)
 	$(TOP_ECO) do-6_report
 	$(TOP_ECO) do-gds
-	$${PYTHON_EXE:-python3} $(TOP_DIR)/merge_tile_gds.py $(TOP_FINAL)/6_1_merged.gds \
+
+TOP_MERGE = $${PYTHON_EXE:-python3} $(TOP_DIR)/merge_tile_gds.py $(TOP_FINAL)/6_1_merged.gds \
 	  $(TILE_ROOT_GDS) $(TOP_FINAL)/6_final.gds
+
+top-merge:
+	$(TOP_MERGE)
 
 # ------------------------------------------------------------
 # Reports at placement
