@@ -206,8 +206,8 @@ and what became of them.
    * - C6
      - With ``test_mode`` on every gate's test enable, the gates are open in every capture cycle, so faults on the enable logic (reset term, stall, enables) cannot be detected by scan
      - minor
-     - None in this release: the gate wrappers and their test enable are part of the frozen RTL. The enable logic's faults are a known limit of the scan test, stated in the integration notes
-     - none (known limit)
+     - Release 1.2, a metal-only ECO on release 1.1's layouts, connects every gate's test enable to ``scan_en`` at both levels, so the gates open in shift only and follow their own enables in capture. ``test_mode`` keeps its pins and is read by no logic
+     - ``make capture-test`` at both levels on the final netlists, and ``make capture-test-release-1.1`` on release 1.1's netlists, where the faults must go undetected
    * - C7
      - No clock slew limit was stated for the gates, and the top's gates were the smallest cell (up to 568 ps of transition into 40 fF)
      - minor

@@ -324,8 +324,9 @@ Ports                                           Mode    Input delay    Output de
 ==============================================  ======  =============  ==============
 
 ``scan_en`` and ``test_mode`` are held constant in each mode, low in func and
-high in shift, and sign-off times each mode with them held. ``rst_n`` is
-asynchronous (section 5).
+high in shift, and sign-off times each mode with them held. ``scan_en``
+changes only while ``clk`` is held low, in the capture sequence of section 6.
+``rst_n`` is asynchronous (section 5).
 
 5. Reset
 ========
@@ -368,12 +369,13 @@ Chains                          341. Bits 0 to 20 of ``scan_in`` and ``scan_out`
                                 own chains, and bit 21 + 40 t + j is chain j of tile t
 Length                          at most 300 flops, and in the clean run of 1f05c22 at most 289
                                 on the top's own chains and 284 in the tile
-Shift                           ``scan_en`` and ``test_mode`` high, ``shift_clk`` at 10.0 ns on
-                                ``clk``, one bit a cycle
+Shift                           ``scan_en`` high, ``shift_clk`` at 10.0 ns on ``clk``, one bit a
+                                cycle, every clock gate open
 Scan flops                      ``SDFHx1`` to ``SDFHx4`` (rising edge), 5,777 in the top and
                                 11,346 in each tile
 Flops on no chain               the two flops of ``lku_reset_sync``
-Capture                         ``test_mode`` holds every clock gate open
+Capture                         one edge of ``clk`` with ``scan_en`` low, every clock gate
+                                following its own enable
 ==============================  ==================================================================
 
 The chains are stitched by placement after global placement, so the order of
@@ -393,10 +395,21 @@ trace's polarity bit counts both. In shift, ``scan_out[i]`` gives the bit
 driven on ``scan_in[i]`` L cycles earlier, where L is the chain's length,
 and inverted when the polarity bit is set.
 
-``test_mode`` drives every clock gate's test enable, so the gates are open
-in every capture cycle. Faults in the gates' enable logic (the reset term,
-the tile's stall and the enables) therefore cannot be detected by scan. This
-is a known limit of this release (design review, row C6).
+Since release 1.2, ``scan_en`` drives every clock gate's test enable at both
+levels, so in capture each gate follows its own enable and a register behind
+a closed gate keeps its bit. A fault in the gates' enable logic (the reset
+term, the tile's stall and the unit enables) can therefore be observed at
+the chains. The capture sequence and its times are given in the interface
+definition, section 11 (Scan). ``test_mode`` reaches only the tiles' pins,
+which read nothing, and has no effect.
+
+``make capture-test`` simulates each level's final netlist through that
+sequence with patterns that close every gate, forcing one fault at a time (a
+gate's enable pin stuck at 1, or a pin where the reset enters an enable stuck
+at the value that opens the gate), and counts a fault as detected when the
+unloaded bits differ from those of the capture without it.
+``make capture-test-release-1.1`` runs the same test on release 1.1's
+netlists, where every fault must go undetected.
 
 7. Power
 ========
@@ -489,8 +502,6 @@ The following limits stand, and none is a sign-off miss.
 ==========================  ==========================================================================
 Limit                       Detail
 ==========================  ==========================================================================
-Scan test of the gates      faults in the clock gates' enable logic cannot be detected by scan
-                            (section 6)
 SRAM                        typical-only abstract model with no layout, so its timing and power
                             are estimates (section 9)
 Liberty views               measured on their netlists and within the checks' 5 ps bound

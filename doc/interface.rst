@@ -38,7 +38,7 @@ m_axis_tvalid      out    1        Output beat valid
 m_axis_tready      in     1        Output beat taken when high with tvalid
 m_axis_tlast       out    1        High on the status beat only
 scan_en            in     1        Scan shift enable, low in functional mode
-test_mode          in     1        Clock-gate and reset test control, low in functional mode
+test_mode          in     1        Read by no logic since release 1.2 (section 11)
 scan_in            in     341      Scan chain inputs
 scan_out           out    341      Scan chain outputs
 =================  =====  =======  ==================================================
@@ -50,8 +50,8 @@ Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
 reset, which drops it (section 8). ``s_axis_tready`` may change in any cycle and
 does not wait for ``s_axis_tvalid``.
 
-In functional mode ``scan_en`` and ``test_mode`` are held low and ``scan_in`` is
-ignored.
+In functional mode ``scan_en`` is held low and ``scan_in`` is ignored.
+``test_mode`` has no effect (section 11).
 
 2. Clock
 ========
@@ -263,8 +263,28 @@ the window's inversion.
 
 ``scan_in`` and ``scan_out`` carry 341 chains of at most 300 flops each. Bits 0
 to 20 are the top level's own chains and bits 21 + 40 t + j are chain j of tile
-t. In scan shift mode (``scan_en`` and ``test_mode`` high) each chain shifts one
-bit per ``shift_clk`` cycle. The library's scan flops have only an inverted
-output, so each flop inverts the bit it passes on, and a chain of odd length
-delivers its input inverted. The chain lengths follow from the layout, and
-the scan shift check traces each of them from the final netlists.
+t. In scan shift mode (``scan_en`` high) every clock gate is open and each
+chain shifts one bit per ``shift_clk`` cycle. The library's scan flops have
+only an inverted output, so each flop inverts the bit it passes on, and a
+chain of odd length delivers its input inverted. The chain lengths follow
+from the layout, and the scan shift check traces each of them from the final
+netlists.
+
+A capture is one rising edge of ``clk`` with ``scan_en`` low. Every clock
+gate then follows its own enable, as in functional mode, so a register behind
+a closed gate keeps its bit. ``scan_en`` changes only while ``clk`` is held
+low, and the following table gives the sequence from the last shift edge of
+a load to the first shift edge of the unload.
+
+====  =========================================================================
+Step  Action
+====  =========================================================================
+1     After the last load edge, ``clk`` is held low.
+2     ``scan_en`` falls. At least 10 ns pass before the capture edge.
+3     One rising edge of ``clk`` captures, and ``clk`` is then held low.
+4     ``scan_en`` rises. At least 10 ns pass before the first unload edge.
+====  =========================================================================
+
+``test_mode`` has had no effect since release 1.2 and may be tied either
+way. Holding it low in functional mode and high in shift, as release 1.1
+requires, lets one test program serve both releases.

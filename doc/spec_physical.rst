@@ -26,8 +26,29 @@ synthesis maps to ``ICGx1_ASAP7_75t_R``. Each tile has five root gates
 free-running branch, which keeps 121 flops (section 4.9). The top gates its
 histogram, its collector and the data registers of the spine stages (section
 3.8). Every enable but the tile's pin-data gate is formed by registers on a
-free-running branch with the synchronized reset ORed in, and ``test_mode``
-drives every test enable. The datapath gate is also the tile's stall.
+free-running branch with the synchronized reset ORed in, and ``scan_en``
+drives every test enable, so the gates are all open in shift and follow their
+own enables otherwise. The datapath gate is also the tile's stall.
+
+Release 1.2 moved the test enables from ``test_mode`` to ``scan_en``, and
+``test_mode`` is now read by no logic. Its port and the tiles' pins remain
+because the outline and pins of release 1.1 are frozen. Both modes still hold
+it at the value in the table, which no longer has any effect.
+
+A scan test captures with ``scan_en`` low, so every gate follows its own
+enable and a register behind a closed gate keeps its bit. Capture needs no
+timing mode of its own. After the last shift edge of the load, ``clk`` is
+held low and ``scan_en`` falls, and at least one shift period passes before
+the single capture edge. ``clk`` is then held low again, ``scan_en`` rises,
+and at least one shift period passes before the first shift edge of the
+unload. One shift period is enough because the top's layout flow bounds the
+wires of ``scan_en`` from its port to 5 ns, half a shift period, and the
+tile's gives ``scan_en`` the core clock's cycle. Each gate's latch is
+transparent while the clock is low, so a change of ``scan_en`` made while
+``clk`` is held low reaches the gate before the next rising edge. The capture
+edge's own paths are functional paths. The func mode times their setup at
+1.0 GHz, which covers any slower capture clock, and their hold. The sequence
+at the ports is given in the interface definition, section 11.
 
 The clock tree is budgeted as follows. Insertion delay from the top's ``clk``
 port to any flop is at most 600 ps at SS: 300 ps to each tile's clock pin and

@@ -232,10 +232,12 @@ Tile credits            8 a tile  count                  the tile's input buffer
 3.8 Clock gates
 ---------------
 
-Every gate is one ``lku_clock_gate``, and ``test_mode`` drives its test enable.
-The synchronized reset of the unit is ORed into each enable, so a reset
-reaches every flop behind a closed gate in the same cycle as the free-running
-flops. The following table lists the gates.
+Every gate is one ``lku_clock_gate``, and ``scan_en`` drives its test enable
+(since release 1.2), as in the tiles. The histogram, the collector and the
+spine stages therefore take ``scan_en`` in place of ``test_mode``, which now
+reaches only the tiles' pins. The synchronized reset of the unit is ORed into
+each enable, so a reset reaches every flop behind a closed gate in the same
+cycle as the free-running flops. The following table lists the gates.
 
 =================  ======  ===========================================  ==========================================
 Gate               Count   Enable                                       Branch

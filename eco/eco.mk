@@ -33,8 +33,8 @@ ECO_SIGNOFF_TOP   = build/signoff/lku_eco
 # from the same database differs only in that time.
 RELEASE_TILE_GDS_SHA256 = 77ec0167ec254838171cacbf0cf5360cc96205068f6da374f537a048160b1b01
 RELEASE_TILE_GDS_TIME   = 2026-12-28T01:37:43
-RELEASE_TOP_GDS_SHA256  = cc52df1200e58e9e
-RELEASE_TOP_GDS_TIME    =
+RELEASE_TOP_GDS_SHA256  = cc52df1200e58e9ea55ba3f0542d899aceaf96cb4dc5f4bfc34ee910e85e5180
+RELEASE_TOP_GDS_TIME    = 2026-12-28T04:37:13
 
 # The project's own checks on release 1.2's files: the same targets as
 # release 1.1's, pointed at build/eco and at the ECO's sign-off folders.

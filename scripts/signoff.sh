@@ -1,28 +1,27 @@
 #!/bin/bash
 # ============================================================
-# signoff.sh  Both levels to GDS, sign-off and own checks
+# signoff.sh  Release 1.2 from a clean checkout, with sign-off
 # ============================================================
-# Every check runs even when an earlier one failed, so that one run reports
-# every miss. A level whose layout failed still has its checks run, and
-# they fail on the missing files.
+# Release 1.1's layouts are built first, as its flow builds them, and
+# release 1.2's metal-only ECO then runs on them. Every check runs even when
+# an earlier one failed, so that one run reports every miss.
 #
-# Steps that do not depend on each other run side by side, within 15 cores
-# and 47 GB:
-# - the tile's sign-off (4 jobs) and idle run (2) beside the top's layout
-#   (8 threads; its detailed routes peak at 22 to 31 GB);
-# - the top's sign-off (8 jobs) and idle run (2) beside the checks that
-#   read only the final databases and netlists, and beside the top's views
-#   (one flat session of up to 13 GB at a time, 4 threads) once the
-#   sign-off's mutant proofs have ended;
-# - last, the top's flat sessions of flat timing and of the Liberty check,
-#   three at a time (up to 13 GB each), then the verdicts that read both
-#   levels' sign-off outputs.
+# Two pipelines run side by side within 15 cores and 47 GB:
+# - the tile: its layout, release 1.1's views again, the ECO, release 1.2's
+#   views and sign-off;
+# - the top: its layout on the committed copies of release 1.1's tile views
+#   (so that it need not wait for the tile), then, once the tile's ECO has
+#   its views, the top's ECO, sign-off, views and the checks of both levels.
+# A step that needs much memory asks scripts/memory_slot.py for its peak
+# (detailed routes take 22 to 36 GB, a flat timing session up to 13 GB),
+# and starts only when that fits beside the steps already running.
 
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-# SIGNOFF_RELEASE=1 runs both levels' sign-offs with the release bars, so
-# that one run gives the release checks too.
+# SIGNOFF_RELEASE=1 runs both sign-offs with the release bars. A release
+# run compares its figures with runs/signoff.csv and may not write it, so a
+# second run of each level then records them.
 release=""
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release="--release"
 
@@ -30,6 +29,8 @@ log=build/signoff_run
 rm -rf "$log"
 mkdir -p "$log"
 start=$(date +%s)
+export MEMORY_LEDGER=$log/memory_slots.json
+release_views=$(pwd)/eco/release-1.1/lku_tile
 
 # One step: its log in $log/NAME.log, its verdict line printed and kept in
 # $log/NAME.result. A step that does not end with exit 0 fails.
@@ -47,84 +48,127 @@ step() {
         line="FAIL  $name  ${minutes} min  $verdict (log: $log/$name.log)"
     fi
     echo "$line" > "$log/$name.result"
-    echo "$line"
+    echo "$(date +%H:%M)  $line"
     [ "$status" -eq 0 ] || tail -5 "$log/$name.log"
     return 0
 }
 
-# ------------------------------------------------------------
-# The tile's layout and views: the top's flow reads them
-# ------------------------------------------------------------
-step tile_layout   make --no-print-directory tile-final
-step tile_views    make --no-print-directory tile-views
+# A step with its memory peak in GB
+slot() {
+    gb=$1
+    name=$2
+    shift 2
+    step "$name" python3 scripts/memory_slot.py --gb "$gb" --name "$name" -- "$@"
+}
+
+# Until a step of another pipeline has ended
+after() {
+    while [ ! -e "$log/$1.result" ]; do
+        sleep 20
+    done
+}
+
+make_quiet="make --no-print-directory"
 
 # ------------------------------------------------------------
-# The tile's sign-off beside the top's layout
+# Tile: release 1.1's layout, then release 1.2
 # ------------------------------------------------------------
 (
-    step signoff_tile_idle  signoff run signoff/lku_tile.toml --only power --out build/signoff/lku_tile_idle \
-        -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2 &
-    step signoff_tile       signoff run signoff/lku_tile.toml $release --out build/signoff/lku_tile -j 4
-    # The tile's Liberty check reads the tile's sign-off; its sessions are small.
-    step tile_liberty_check make --no-print-directory tile-liberty-check
-    wait
+    step tile_place      $make_quiet tile-grt
+    slot 28 tile_layout  $make_quiet tile-final
+    step tile_views      $make_quiet tile-views
+    slot 6 eco_tile      $make_quiet eco-tile
+    step eco_tile_views  $make_quiet eco-tile-views
+    after eco_tile_synth
+    (
+        slot 3 signoff_tile_idle signoff run signoff/lku_tile_eco.toml --only power \
+            --out build/signoff/lku_tile_eco_idle \
+            -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2 &
+        slot 20 signoff_tile     signoff run signoff/lku_tile_eco.toml $release --out build/signoff/lku_tile_eco -j 4
+        wait
+    )
+    step tile_liberty_check $make_quiet eco-check-tile-liberty-check
+    if [ -n "$release" ]; then
+        slot 20 record_tile  signoff run signoff/lku_tile_eco.toml --record --out build/signoff/lku_tile_eco_record -j 4
+    fi
 ) &
-tile_signoff=$!
-
-step top_global_route   make --no-print-directory top-grt
-step top_layout         make --no-print-directory top-final
-# The top's check 'levels' reads the tile's sign-off.
-wait "$tile_signoff"
+tile_pipeline=$!
 
 # ------------------------------------------------------------
-# The top's sign-off beside its views and the checks of the final databases
+# The patched RTL synthesised, for equivalence
 # ------------------------------------------------------------
 (
-    step signoff_top_idle   signoff run signoff/lku.toml --only power --out build/signoff/lku_idle \
+    step eco_tile_synth  $make_quiet eco-tile-synth
+    step eco_top_synth   $make_quiet eco-top-synth TILE_ABSTRACT="$release_views"
+) &
+
+# ------------------------------------------------------------
+# Top: release 1.1's layout, then release 1.2
+# ------------------------------------------------------------
+step top_global_route   $make_quiet top-grt TILE_ABSTRACT="$release_views"
+slot 23 top_route       $make_quiet top-route TILE_ABSTRACT="$release_views"
+slot 37 top_layout      $make_quiet top-eco TILE_ABSTRACT="$release_views"
+after tile_layout
+step top_merge          $make_quiet top-merge
+step release_check      $make_quiet eco-release-check
+after eco_tile_views
+slot 6 eco_top          $make_quiet eco-top
+after eco_top_synth
+after signoff_tile
+
+# The top's sign-off beside its views and the checks of the final databases
+(
+    slot 3 signoff_top_idle signoff run signoff/lku_eco.toml --only power --out build/signoff/lku_eco_idle \
         -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2 &
-    step signoff_top        signoff run signoff/lku.toml $release --out build/signoff/lku -j 8
+    slot 24 signoff_top     signoff run signoff/lku_eco.toml $release --out build/signoff/lku_eco -j 8
+    if [ -n "$release" ]; then
+        slot 24 record_top  signoff run signoff/lku_eco.toml --record --out build/signoff/lku_eco_record -j 6
+    fi
     wait
 ) &
 top_signoff=$!
 
-step reset_x            make --no-print-directory reset-x
-step scan_shift         make --no-print-directory scan-shift
-step slvt_share         make --no-print-directory slvt-share
-step floorplan_tile     make --no-print-directory floorplan-check-tile-routed
-step floorplan_top      make --no-print-directory floorplan-check-top-routed
+step reset_x            $make_quiet eco-check-reset-x
+step scan_shift         $make_quiet eco-check-scan-shift
+step capture_test       $make_quiet eco-check-capture-test
+step capture_test_1_1   $make_quiet capture-test-release-1.1
+step slvt_share         $make_quiet eco-check-slvt-share
+step floorplan_tile     $make_quiet eco-check-floorplan-check-tile-routed
+step floorplan_top      $make_quiet eco-check-floorplan-check-top-routed
 
-# The top's views start once the sign-off has ended its mutant proofs, its
-# largest job, and 18 GB are free for a flat session of up to 13 GB; or once
-# the sign-off has ended.
+# The top's views once the sign-off has ended its mutant proofs, its largest
+# job; a view session takes up to 13 GB.
 while kill -0 "$top_signoff" 2>/dev/null; do
-    if grep -Eq '^(PASS|FAIL|ERROR|N/A) +mutants ' "$log/signoff_top.log" 2>/dev/null &&
-       [ "$(awk '/MemAvailable/ { print int($2 / 1048576) }' /proc/meminfo)" -ge 18 ]; then
-        break
-    fi
+    grep -Eq '^(PASS|FAIL|ERROR|N/A) +mutants ' "$log/signoff_top.log" 2>/dev/null && break
     sleep 20
 done
-step top_views          make --no-print-directory top-views TOP_VIEW_JOBS=1
+slot 14 top_views       $make_quiet eco-top-views TOP_VIEW_JOBS=1
 
 wait "$top_signoff"
-step view_parasitics    make --no-print-directory view-parasitics
+wait "$tile_pipeline"
+step view_parasitics    $make_quiet eco-check-view-parasitics
 
 # ------------------------------------------------------------
 # The checks that read both levels' sign-off outputs
 # ------------------------------------------------------------
 # The top's flat sessions (flat timing's and the Liberty check's) three at
 # a time; each verdict below then reads them.
-step top_timing_sessions make --no-print-directory -j 3 top-timing-sessions
-step flat_timing        make --no-print-directory flat-timing
-step clock_window       make --no-print-directory clock-window
-step power_check        make --no-print-directory power-check
-step lku_liberty_check  make --no-print-directory lku-liberty-check
+slot 40 top_timing_sessions $make_quiet -j 3 eco-check-top-timing-sessions
+step flat_timing        $make_quiet eco-check-flat-timing
+step clock_window       $make_quiet eco-check-clock-window
+step power_check        $make_quiet eco-check-power-check
+step lku_liberty_check  $make_quiet eco-check-lku-liberty-check
 
 # ------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------
-expected="tile_layout tile_views signoff_tile signoff_tile_idle reset_x top_global_route top_layout top_views signoff_top
-          signoff_top_idle scan_shift slvt_share floorplan_tile floorplan_top view_parasitics flat_timing clock_window
-          power_check tile_liberty_check top_timing_sessions lku_liberty_check"
+records=""
+[ -n "$release" ] && records="record_tile record_top"
+expected="$records tile_place tile_layout tile_views eco_tile eco_tile_views eco_tile_synth eco_top_synth signoff_tile
+          signoff_tile_idle tile_liberty_check top_global_route top_route top_layout top_merge release_check eco_top
+          signoff_top signoff_top_idle reset_x scan_shift capture_test capture_test_1_1 slvt_share floorplan_tile
+          floorplan_top top_views view_parasitics top_timing_sessions flat_timing clock_window power_check
+          lku_liberty_check"
 passed=0
 failed=0
 failures=""

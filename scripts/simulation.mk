@@ -42,3 +42,26 @@ reset-x:
 reset-x-bad-input:
 	env TMPDIR=/tmp RESET_TEST_WORK=$(SIMULATION_WORK)/reset_bad_input \
 	  bash $(SIMULATION_ROOT)/tests/reset/run_bad_input.sh
+
+# ------------------------------------------------------------
+# Scan capture through the clock gates
+# ------------------------------------------------------------
+# Release 1.1's gates take test_mode as their test enable, so every gate
+# is open in capture; that run passes only when the test fails there.
+CAPTURE_TILE_NETLIST     ?= $(TILE_NETLIST)
+CAPTURE_TOP_NETLIST      ?= $(TOP_NETLIST)
+RELEASE_1_1_TILE_NETLIST ?= build/tile/results/asap7/lku_tile/eco/6_final.v
+RELEASE_1_1_TOP_NETLIST  ?= build/top/results/asap7/lku/eco/6_final.v
+
+.PHONY: capture-test capture-test-release-1.1
+
+capture-test:
+	$(SIMULATION_PYTHON) $(SIMULATION_ROOT)/tb/capture/capture_test.py --tile-netlist $(CAPTURE_TILE_NETLIST) \
+	  --top-netlist $(CAPTURE_TOP_NETLIST) --platform $(FLOW_HOME)/platforms/asap7 \
+	  --max-length $(SCAN_MAX_LENGTH) --jobs $(SIMULATION_JOBS) --work $(SIMULATION_WORK)/capture
+
+capture-test-release-1.1:
+	$(SIMULATION_PYTHON) $(SIMULATION_ROOT)/tb/capture/capture_test.py --tile-netlist $(RELEASE_1_1_TILE_NETLIST) \
+	  --top-netlist $(RELEASE_1_1_TOP_NETLIST) --platform $(FLOW_HOME)/platforms/asap7 \
+	  --max-length $(SCAN_MAX_LENGTH) --jobs $(SIMULATION_JOBS) --expect-undetected \
+	  --name capture-test-release-1.1 --work $(SIMULATION_WORK)/capture_release_1_1

@@ -35,6 +35,17 @@ byte for byte, and the top is built again on the tile's new views
 commit ecd932c ([runs/release-1.0.rst](runs/release-1.0.rst)); its views
 fail both Liberty checks ([runs/views-1.1.rst](runs/views-1.1.rst)).
 
+**Release 1.2 is in preparation and not yet released.** It puts every
+clock gate's test enable on `scan_en` at both levels (design review, row
+C6), as a metal-only ECO on release 1.1's routed layouts: the RTL change is
+a patch in [eco/](eco/) applied to a copy, and `flow/eco/scan_en_gates.tcl`
+moves the gates' pins and routes only the nets whose pins changed, with
+every other wire held. The development runs of 28 December
+([runs/eco-1.2.rst](runs/eco-1.2.rst)) give, for the tile, 0 cells added,
+removed, resized or moved and 3 nets routed again, with the sign-off's
+`frozen` check passing. The release is the clean run of one commit, which
+has not run yet; until then every figure below is release 1.1's.
+
 ## Targets and results
 
 Each figure comes from the clean run of release 1.1 ("release run"):
@@ -119,9 +130,10 @@ Open, and known limits (none of them a sign-off miss):
 - The SRAM is the platform's abstract register file with a typical-only
   timing view and no layout: paths through it, its power and the drop
   near it are estimates.
-- The review's row C6: the gates' test enables are driven by
-  ``test_mode``, so scan cannot detect faults on the enable logic (a known
-  limit, [doc/design_review.rst](doc/design_review.rst)).
+- The review's row C6: in release 1.1 the gates' test enables are driven
+  by `test_mode`, so scan cannot detect faults on the enable logic. Release
+  1.2 mends it ([runs/eco-1.2.rst](runs/eco-1.2.rst)); its clean run is
+  still to come.
 - Mutants that survive the bench. The bench now checks the cycle of the
   first row sum after reset, which catches the datapath's ``phase_hold``
   stuck at 0 (tile) and a sequencer's ``work`` stuck at 1 (top). Five

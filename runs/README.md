@@ -146,3 +146,5 @@ layout; their figures are in [function](function.rst).
 | release run, top | the same run, top on the tile's new views | ECO pass 1: 58 slew, 99 hold buffers, 249 swaps; pass 2: 4 slew buffers, 22 swaps; 0 router violations; sign-off with the release bars: SIGNOFF PASS, 30 passed; setup +24.9 ps (SS), hold +8.8 ps (FF), worst slew 313.3 ps | [release-1.1](release-1.1.rst) |
 | Liberty checks, release run | the same run's views, netlists and sign-off parasitics | tile PASS: +1.1 / -0.9 ps (340 bits); top PASS: +1.1 / -1.1 ps (944 bits), three points and three corners | [excerpt](excerpts/lku-liberty-check-1f05c22.txt) |
 | own checks, eighth pass (release run) | 1f05c22 | flat timing PASS (+24.9 ps, +6.2 ps), clock window PASS (543.6 ps; 54.3 and 72.2 ps), power check PASS (1.70%, 1.63%, idle 10.0%), reset-x, scan shift, SLVT (24.7%, 6.1%), floorplan rules PASS; tile-boundary rows agree with the sign-off within 0.1 to 1.8 ps | [release-1.1](release-1.1.rst) |
+| release 1.2 ECO development, tile | tile, release 1.1 database, ECO of this commit | ECO, GDS; sign-off ended at its power check (session end) | n/a | n/a | n/a | n/a | n/a | 0 cells added, removed, resized or moved; 3 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
+| release 1.1 top rebuilt, then release 1.2 ECO | top, commit 1f05c22, then ECO | ECO, GDS (digest of release 1.1's GDS equal) | n/a | n/a | n/a | n/a | 0 (router) | 14 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
