@@ -43,8 +43,13 @@ moves the gates' pins and routes only the nets whose pins changed, with
 every other wire held. The development runs of 28 December
 ([runs/eco-1.2.rst](runs/eco-1.2.rst)) give, for the tile, 0 cells added,
 removed, resized or moved and 3 nets routed again, with the sign-off's
-`frozen` check passing. The release is the clean run of one commit, which
-has not run yet; until then every figure below is release 1.1's.
+`frozen` check passing; release 1.1's rebuilt top gives release 1.1's GDS
+digest and its ECO routes 14 nets again. The capture test (`make
+capture-test-release-1.1`, commit 38b03fe) detects 0 of 7 tile and 0 of 20
+top faults on release 1.1, as it must. Not yet run: the top's ECO sign-off,
+the tile's ECO sign-off past its power check, the views and flat checks of
+release 1.2, and the release's clean run; until then every figure below is
+release 1.1's.
 
 ## Targets and results
 
