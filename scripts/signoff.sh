@@ -20,53 +20,25 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 # SIGNOFF_RELEASE=1 runs both sign-offs with the release bars. A release
-# run compares its figures with runs/signoff.csv and may not write it, so a
-# second run of each level then records them.
+# run may not write runs/signoff.csv, and its check 'record' compares its
+# figures with that file's rows when it ends; so a run of each level with
+# --record first writes the figures of the checks that give them (RECORDED
+# below), and the release run then judges against them.
 release=""
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release="--release"
+recorded="bench,size,placement,routing,power,slack,constrained,exceptions,goals"
 
 log=build/signoff_run
 rm -rf "$log"
 mkdir -p "$log"
 start=$(date +%s)
 export MEMORY_LEDGER=$log/memory_slots.json
+# The machine has 48 GB. Declared peaks (GB), as measured on this machine:
+# the tile's detailed route 26.1 and its hold ECO 27.2, the top's detailed
+# route 18.4 and its hold ECO 32.4, a tile sign-off 19.8. The two detailed
+# routes may run side by side; the top's ECO runs alone with the small steps.
+export MEMORY_BUDGET_GB=46
 release_views=$(pwd)/eco/release-1.1/lku_tile
-
-# One step: its log in $log/NAME.log, its verdict line printed and kept in
-# $log/NAME.result. A step that does not end with exit 0 fails.
-step() {
-    name=$1
-    shift
-    begin=$(date +%s)
-    "$@" > "$log/$name.log" 2>&1
-    status=$?
-    minutes=$(( ($(date +%s) - begin) / 60 ))
-    verdict=$(grep -o "SIGNOFF [A-Z]*" "$log/$name.log" | tail -1)
-    if [ "$status" -eq 0 ]; then
-        line="PASS  $name  ${minutes} min  $verdict"
-    else
-        line="FAIL  $name  ${minutes} min  $verdict (log: $log/$name.log)"
-    fi
-    echo "$line" > "$log/$name.result"
-    echo "$(date +%H:%M)  $line"
-    [ "$status" -eq 0 ] || tail -5 "$log/$name.log"
-    return 0
-}
-
-# A step with its memory peak in GB
-slot() {
-    gb=$1
-    name=$2
-    shift 2
-    step "$name" python3 scripts/memory_slot.py --gb "$gb" --name "$name" -- "$@"
-}
-
-# Until a step of another pipeline has ended
-after() {
-    while [ ! -e "$log/$1.result" ]; do
-        sleep 20
-    done
-}
 
 make_quiet="make --no-print-directory"
 
@@ -75,22 +47,20 @@ make_quiet="make --no-print-directory"
 # ------------------------------------------------------------
 (
     step tile_place      $make_quiet tile-grt
-    slot 28 tile_layout  $make_quiet tile-final
+    slot 27.5 tile_layout $make_quiet tile-final
     step tile_views      $make_quiet tile-views
-    slot 6 eco_tile      $make_quiet eco-tile
+    slot 6.5 eco_tile    $make_quiet eco-tile
     step eco_tile_views  $make_quiet eco-tile-views
     after eco_tile_synth
-    (
-        slot 3 signoff_tile_idle signoff run signoff/lku_tile_eco.toml --only power \
-            --out build/signoff/lku_tile_eco_idle \
-            -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2 &
-        slot 20 signoff_tile     signoff run signoff/lku_tile_eco.toml $release --out build/signoff/lku_tile_eco -j 4
-        wait
-    )
-    step tile_liberty_check $make_quiet eco-check-tile-liberty-check
+    slot 3 signoff_tile_idle signoff run signoff/lku_tile_eco.toml --only power \
+        --out build/signoff/lku_tile_eco_idle \
+        -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2
     if [ -n "$release" ]; then
-        slot 20 record_tile  signoff run signoff/lku_tile_eco.toml --record --out build/signoff/lku_tile_eco_record -j 4
+        slot 20 record_tile signoff run signoff/lku_tile_eco.toml --record --only "$recorded" \
+            --out build/signoff/lku_tile_eco_record -j 4
     fi
+    slot 20 signoff_tile     signoff run signoff/lku_tile_eco.toml $release --out build/signoff/lku_tile_eco -j 4
+    step tile_liberty_check $make_quiet eco-check-tile-liberty-check
 ) &
 tile_pipeline=$!
 
@@ -106,27 +76,33 @@ tile_pipeline=$!
 # Top: release 1.1's layout, then release 1.2
 # ------------------------------------------------------------
 step top_global_route   $make_quiet top-grt TILE_ABSTRACT="$release_views"
-slot 23 top_route       $make_quiet top-route TILE_ABSTRACT="$release_views"
-slot 37 top_layout      $make_quiet top-eco TILE_ABSTRACT="$release_views"
+slot 18.5 top_route     $make_quiet top-route TILE_ABSTRACT="$release_views"
+slot 33 top_layout      $make_quiet top-eco TILE_ABSTRACT="$release_views"
 after tile_layout
 step top_merge          $make_quiet top-merge
 step release_check      $make_quiet eco-release-check
 after eco_tile_views
-slot 6 eco_top          $make_quiet eco-top
+slot 6.5 eco_top        $make_quiet eco-top
 after eco_top_synth
-after signoff_tile
 
-# The top's sign-off beside its views and the checks of the final databases
+# The top's recording run needs no tile report; its release run needs the
+# tile's (check 'levels'), so it waits for that.
+if [ -n "$release" ]; then
+    slot 24 record_top  signoff run signoff/lku_eco.toml --record --only "$recorded" \
+        --out build/signoff/lku_eco_record -j 8
+fi
 (
+    after signoff_tile
     slot 3 signoff_top_idle signoff run signoff/lku_eco.toml --only power --out build/signoff/lku_eco_idle \
         -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2 &
     slot 24 signoff_top     signoff run signoff/lku_eco.toml $release --out build/signoff/lku_eco -j 8
-    if [ -n "$release" ]; then
-        slot 24 record_top  signoff run signoff/lku_eco.toml --record --out build/signoff/lku_eco_record -j 6
-    fi
     wait
 ) &
 top_signoff=$!
+
+# The top's views (one corner a session, up to 14 GB) beside the sign-offs
+slot 14 top_views       $make_quiet eco-top-views TOP_VIEW_JOBS=1 &
+top_views=$!
 
 step reset_x            $make_quiet eco-check-reset-x
 step scan_shift         $make_quiet eco-check-scan-shift
@@ -136,14 +112,7 @@ step slvt_share         $make_quiet eco-check-slvt-share
 step floorplan_tile     $make_quiet eco-check-floorplan-check-tile-routed
 step floorplan_top      $make_quiet eco-check-floorplan-check-top-routed
 
-# The top's views once the sign-off has ended its mutant proofs, its largest
-# job; a view session takes up to 13 GB.
-while kill -0 "$top_signoff" 2>/dev/null; do
-    grep -Eq '^(PASS|FAIL|ERROR|N/A) +mutants ' "$log/signoff_top.log" 2>/dev/null && break
-    sleep 20
-done
-slot 14 top_views       $make_quiet eco-top-views TOP_VIEW_JOBS=1
-
+wait "$top_views"
 wait "$top_signoff"
 wait "$tile_pipeline"
 step view_parasitics    $make_quiet eco-check-view-parasitics

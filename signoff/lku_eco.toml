@@ -108,6 +108,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "lku_tile"
 lef  = "$tile_views/lku_tile.lef"
 gds  = "build/eco/tile/results/asap7/lku_tile/base/6_final.gds"
+# The tile's release 1.2 run, whose folder make signoff names
+report = "build/signoff/lku_tile_eco/report.json"
 lib  = { slow = "$tile_views/lku_tile_ss.lib", typical = "$tile_views/lku_tile_tt.lib", fast = "$tile_views/lku_tile_ff.lib" }
 
 # ------------------------------------------------------------
