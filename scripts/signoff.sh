@@ -22,7 +22,7 @@ export TMPDIR=/tmp
 # SIGNOFF_RELEASE=1 runs both sign-offs with the release bars. A release
 # run may not write runs/signoff.csv, and its check 'record' compares its
 # figures with that file's rows when it ends; so a run of each level with
-# --record first writes the figures of the checks that give them (RECORDED
+# --record first writes the figures of the checks that give them (the list "recorded"
 # below), and the release run then judges against them.
 release=""
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release="--release"
@@ -39,6 +39,42 @@ export MEMORY_LEDGER=$log/memory_slots.json
 # routes may run side by side; the top's ECO runs alone with the small steps.
 export MEMORY_BUDGET_GB=46
 release_views=$(pwd)/eco/release-1.1/lku_tile
+
+# One step: its log in $log/NAME.log, its verdict line printed and kept in
+# $log/NAME.result. A step that does not end with exit 0 fails.
+step() {
+    name=$1
+    shift
+    begin=$(date +%s)
+    "$@" > "$log/$name.log" 2>&1
+    status=$?
+    minutes=$(( ($(date +%s) - begin) / 60 ))
+    verdict=$(grep -o "SIGNOFF [A-Z]*" "$log/$name.log" | tail -1)
+    if [ "$status" -eq 0 ]; then
+        line="PASS  $name  ${minutes} min  $verdict"
+    else
+        line="FAIL  $name  ${minutes} min  $verdict (log: $log/$name.log)"
+    fi
+    echo "$line" > "$log/$name.result"
+    echo "$(date +%H:%M)  $line"
+    [ "$status" -eq 0 ] || tail -5 "$log/$name.log"
+    return 0
+}
+
+# A step with its memory peak in GB
+slot() {
+    gb=$1
+    name=$2
+    shift 2
+    step "$name" python3 scripts/memory_slot.py --gb "$gb" --name "$name" -- "$@"
+}
+
+# Until a step of another pipeline has ended
+after() {
+    while [ ! -e "$log/$1.result" ]; do
+        sleep 20
+    done
+}
 
 make_quiet="make --no-print-directory"
 
