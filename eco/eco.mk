@@ -142,3 +142,18 @@ eco-check-%:
 .PHONY: release-digest-bad-inputs
 release-digest-bad-inputs:
 	$(PYTHON) tests/eco/release_digest_bad_inputs.py
+
+# The scan_en timing check on a bad input: the tile's ECO database under the
+# tile's constraints with the clock cut from 1,000 to 300 ps, where scan_en
+# (350 to 506 ps at the gates) must miss, so the check must say FAIL.
+.PHONY: eco-timing-bad-input
+eco-timing-bad-input:
+	mkdir -p $(ECO_WORK)/timing_bad
+	sed 's/-period 1000 /-period 300 /' $(ROOT)/constraints/lku_tile.sdc > $(ECO_WORK)/timing_bad/lku_tile_300ps.sdc
+	grep -q -- '-period 300 ' $(ECO_WORK)/timing_bad/lku_tile_300ps.sdc
+	$(ECO_TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/scan_en_timing.tcl RUN_LOG_NAME_STEM=scan_en_timing_bad \
+	  CORNERS=ss ECO_SDC=$(ECO_WORK)/timing_bad/lku_tile_300ps.sdc \
+	  ECO_TIMING_REPORT=$(ECO_WORK)/timing_bad/scan_en_timing.txt
+	cat $(ECO_WORK)/timing_bad/scan_en_timing.txt
+	grep -q '^FAIL' $(ECO_WORK)/timing_bad/scan_en_timing.txt
+	@echo "eco-timing-bad-input: PASS the check fails with the clock cut to 300 ps"

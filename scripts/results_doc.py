@@ -98,7 +98,12 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--run", required=True, help="the run's name in the records")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--folder-suffix", default="",
+                        help="appended to each level's sign-off folder name (release 1.2: _eco)")
     args = parser.parse_args()
+
+    def folder(name):
+        return signoff / f"{name}{args.folder_suffix}"
 
     signoff = args.build / "signoff"
     steps = args.build / "signoff_run"
@@ -129,9 +134,9 @@ def main():
         add("    " + path.read_text().strip())
     add("")
 
-    reports = {name: load_report(signoff / name) for name, _ in LEVELS}
+    reports = {name: load_report(folder(name)) for name, _ in LEVELS}
     for name, _ in LEVELS:
-        add(f"Sign-off of ``{name}``: {reports[name]['verdict']}.")
+        add(f"Sign-off of ``{reports[name]['name']}`` (``signoff/{folder(name).name}``): {reports[name]['verdict']}.")
         failing = [f"{check}" for check, body in reports[name]["checks"].items() if body.get("status") not in ("pass", "n/a")]
         if failing:
             add(f"Checks not passed: {', '.join(failing)}.")
@@ -149,7 +154,7 @@ def main():
     for name, label in LEVELS:
         for mode in MODES:
             for corner in CORNERS:
-                setup, hold = endpoint_table(signoff / name / "timing" / mode / corner / "sta.tsv")
+                setup, hold = endpoint_table(folder(name) / "timing" / mode / corner / "sta.tsv")
                 s = summary(setup)
                 h = summary(hold)
                 rows.append([label, mode, corner, f"{s[0]:+.1f}", f"{s[1]:.1f}", f"{s[2]}", f"{h[0]:+.1f}",
@@ -226,7 +231,7 @@ def main():
     rows = []
     for name, label in LEVELS:
         work = reports[name]
-        idle = load_report(signoff / f"{name}_idle")
+        idle = load_report(signoff / f"{folder(name).name}_idle")
         rows.append([label, f"{figure(work, 'power_mw'):.2f}", f"{figure(work, 'leakage_power_mw'):.3f}",
                      f"{figure(idle, 'power_mw'):.2f}", f"{figure(idle, 'leakage_power_mw'):.3f}"])
     out.extend(table(["Level", "Workload mW", "of it leakage", "Idle mW", "of it leakage"], rows))
@@ -250,6 +255,26 @@ def main():
     out.extend(table(["Level", "Die um2", "Core um2", "Cell area um2", "Cells", "Utilisation %",
                       "Wire um", "Vias"], rows))
     add("")
+
+    # ------------------------------------------------------------
+    # A run with a [frozen] table (an ECO) gives its change figures.
+    frozen = [name for name, _ in LEVELS if reports[name]["checks"].get("frozen", {}).get("status") != "n/a"]
+    if frozen:
+        add("7. Metal-only change")
+        add("--------------------")
+        add("")
+        add("The check 'frozen' against the level's start database, from each sign-off report:")
+        add("")
+        rows = []
+        for name, label in LEVELS:
+            if name not in frozen:
+                continue
+            report = reports[name]
+            rows.append([label, report["checks"]["frozen"]["status"]]
+                        + [f"{figure(report, key)}" for key in ("cells_added", "cells_removed", "cells_resized",
+                                                                  "cells_moved", "nets_rerouted")])
+        out.extend(table(["Level", "Verdict", "Added", "Removed", "Resized", "Moved", "Nets routed again"], rows))
+        add("")
 
     args.out.write_text("\n".join(out) + "\n")
     print(f"wrote {args.out}")

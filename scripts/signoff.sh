@@ -35,7 +35,7 @@ start=$(date +%s)
 export MEMORY_LEDGER=$log/memory_slots.json
 # The machine has 48 GB. Declared peaks (GB), as measured on this machine:
 # the tile's detailed route 26.1 and its hold ECO 27.2, the top's detailed
-# route 18.4 and its hold ECO 32.4, a tile sign-off 19.8. The two detailed
+# route 18.4 and its hold ECO 35.7 (in its second pass), a tile sign-off 19.8. The two detailed
 # routes may run side by side; the top's ECO runs alone with the small steps.
 export MEMORY_BUDGET_GB=46
 release_views=$(pwd)/eco/release-1.1/lku_tile
@@ -113,7 +113,7 @@ tile_pipeline=$!
 # ------------------------------------------------------------
 step top_global_route   $make_quiet top-grt TILE_ABSTRACT="$release_views"
 slot 18.5 top_route     $make_quiet top-route TILE_ABSTRACT="$release_views"
-slot 33 top_layout      $make_quiet top-eco TILE_ABSTRACT="$release_views"
+slot 36 top_layout      $make_quiet top-eco TILE_ABSTRACT="$release_views"
 after tile_layout
 step top_merge          $make_quiet top-merge
 step release_check      $make_quiet eco-release-check
