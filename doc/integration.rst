@@ -32,8 +32,13 @@ parasitics from the level's sign-off. ``make signoff`` runs both. The chip
 needs the top's views. The tile's views serve a timing run through the top's
 netlist, in which the eight tiles are instances of ``lku_tile``. The
 following table lists the views of each level, with NAME for ``lku`` or
-``lku_tile``. ``runs/views-list.txt`` lists the files of release 1.0 with
-their sizes and digests, and the commit that built them.
+``lku_tile``. Release 1.2's views are the same files, written by ``make
+eco-tile-views`` and ``make eco-top-views`` from the metal-only ECO's final
+databases into ``build/eco/views/lku/`` and ``build/eco/views/lku_tile/``
+(``make signoff`` runs both); release 1.2 is not yet signed off, and
+``make eco-check-views-list`` writes its list to ``runs/views-list.txt``.
+``runs/views-list-1.1.txt`` lists release 1.1's files with their sizes and
+digests, and the commit that built them.
 
 ==============================  ==========================================================
 File                            Contents

@@ -157,3 +157,20 @@ redundant as no miss, and names it.
   window, the power check, both Liberty checks and the capture test on the
   top's ECO netlist.
 - ``make signoff`` as committed has not run end to end.
+
+7. Routing faults after the clean run
+-------------------------------------
+
+The clean run of commit 1f7eed3 (``runs/release-1.2.rst``) found spacing
+faults between the ECO's new wires and held wires at both levels: the
+router checks corner spacing and end-of-line rules only between regular
+wires, and every other net was special for the route. Attempt, 28
+December, on a copy of that run's tile start database in the working
+checkout: nets with a wire within 2 um of a changed net's released wire,
+or of a moved pin, left regular for the route, the rest held. Nets with
+wires above M4 stopped the router (DRT-0415) and were then held; with
+their released guides cleared, the route left 98 violations that did not
+fall in 20 minutes, and the attempt was stopped and not kept. The stage
+also left its narrow routing range (M2-M4) in the database, which the
+tile's floorplan rules reject; the stage now restores the flow's range
+after its route, and the rules then passed 16 of 16 on its output.

@@ -350,3 +350,32 @@ checks and a scratch ECO::
 
 Later commits of this pass change only documents, records and
 ``signoff/pending``, and the results chapter's generator (two lines of text).
+
+Release 1.2: the ECO's checks
+-----------------------------
+
+The ECO brings three checks of its own, each seen to fail on a bad input.
+
+``scan_en`` timing at the gates (``flow/eco/scan_en_timing.tcl``, run by
+``make eco-tile`` and ``make eco-top``): sign-off holds ``scan_en`` constant
+in both modes, so the stage times the new branches from the port to each
+gate's test-enable pin at SS under the level's flow constraints. On the
+tile's ECO database of the clean run of release 1.2 (commit 1f7eed3), the
+check passes with 462.6 ps of slack, and ``make eco-timing-bad-input``
+(the same database, the clock cut from 1,000 to 300 ps in a copy of the
+constraints; run beside that run on a copy of its tile ECO results, 28
+December) fails as it must::
+
+    u_challenge_gate.u_icg/SE                arrival    505.7 ps  slack   -176.7 ps
+    u_datapath_gate.u_icg/SE                 arrival    505.7 ps  slack   -237.4 ps
+    u_input_gate.u_icg/SE                    arrival    350.3 ps  slack     -8.6 ps
+    u_output_gate.u_icg/SE                   arrival    350.4 ps  slack      7.1 ps
+    u_row_gate.u_icg/SE                      arrival    350.4 ps  slack     22.3 ps
+    FAIL worst slack -237.4 ps
+    eco-timing-bad-input: PASS the check fails with the clock cut to 300 ps
+
+The release GDS digest check (``scripts/release_digest.py``) passed on both
+rebuilt layouts in the clean run of commit 1f7eed3, and its bad inputs run
+in CI (``make release-digest-bad-inputs``). The capture test passed on
+release 1.2's netlists and, as ``make capture-test-release-1.1``, failed on
+release 1.1's as it must (``runs/release-1.2.rst``, section 6).

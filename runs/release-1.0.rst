@@ -56,7 +56,7 @@ routing check's OpenROAD session (10 GB) was killed (exit -9, an ERROR of
 The views of both levels were written by that run's ``make signoff``
 (``tile-views``, ``top-views`` and ``view-parasitics``). ``make views-list``
 in the same checkout wrote their list, with each file's size and SHA-256
-prefix, to ``runs/views-list.txt``: 34 files, 1,147,157,438 bytes. The three SPEF files of each level are one
+prefix, to ``runs/views-list.txt`` (later releases wrote their own lists there): 34 files, 1,147,157,438 bytes. The three SPEF files of each level are one
 extraction: the platform's rules hold one corner, and the sign-off writes it
 under each corner's name (equal digests in the list).
 

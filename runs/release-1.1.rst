@@ -223,7 +223,7 @@ up to 48.2 ps optimistic at the same boundary.
 The views of both levels were written by the run's steps ``tile_views``,
 ``top_views`` and ``view_parasitics``. ``make views-list`` in the run's
 checkout wrote their list, with each file's size and SHA-256 prefix, to
-``runs/views-list.txt``: 34 files, 1,154,097,945 bytes. The tile's Liberty
+``runs/views-list-1.1.txt``: 34 files, 1,154,097,945 bytes. The tile's Liberty
 files equal those of the scratch work folder of 27 December
 (``runs/views-1.1.rst``, section 5). The three SPEF files of each level are
 one extraction, since the platform's rules hold one corner.

@@ -69,7 +69,7 @@ setup optimism at SS is +12.5, +19.8 and +30.8 ps at the three points.
 
 The top's views of release 1.0 (``lku_ss.lib`` and the others, written
 again from the release's final database for this record: their SHA-256
-digests equal those in ``runs/views-list.txt``), on the sign-off netlist
+digests equal those in release 1.0's list of views), on the sign-off netlist
 and parasitics of the same database (the partial sign-off of the fixed ECO,
 ``runs/clean-signoff.rst``, section 6) with the tile's sign-off, in
 ``runs/excerpts/lku-liberty-check-1.0.txt``:

@@ -258,7 +258,7 @@ def main():
 
     # ------------------------------------------------------------
     # A run with a [frozen] table (an ECO) gives its change figures.
-    frozen = [name for name, _ in LEVELS if reports[name]["checks"].get("frozen", {}).get("status") != "n/a"]
+    frozen = [name for name, _ in LEVELS if reports[name]["checks"].get("frozen", {}).get("status") not in (None, "n/a")]
     if frozen:
         add("7. Metal-only change")
         add("--------------------")

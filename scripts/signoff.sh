@@ -121,14 +121,14 @@ after eco_tile_views
 slot 6.5 eco_top        $make_quiet eco-top
 after eco_top_synth
 
-# The top's recording run needs no tile report; its release run needs the
-# tile's (check 'levels'), so it waits for that.
-if [ -n "$release" ]; then
-    slot 24 record_top  signoff run signoff/lku_eco.toml --record --only "$recorded" \
-        --out build/signoff/lku_eco_record -j 8
-fi
+# Both top runs read the tile's release report (checks 'power' and
+# 'levels'), so they wait for the tile's release run.
 (
     after signoff_tile
+    if [ -n "$release" ]; then
+        slot 24 record_top  signoff run signoff/lku_eco.toml --record --only "$recorded" \
+            --out build/signoff/lku_eco_record -j 8
+    fi
     slot 3 signoff_top_idle signoff run signoff/lku_eco.toml --only power --out build/signoff/lku_eco_idle \
         -D power_run=test=idle -D power_start=idle_start_ns -D power_end=idle_end_ns -j 2 &
     slot 24 signoff_top     signoff run signoff/lku_eco.toml $release --out build/signoff/lku_eco -j 8

@@ -194,10 +194,17 @@ note "held [expr { [llength $held] / 2 }] routed nets as special wires"
 # ------------------------------------------------------------
 # ECO_ROUTING_LAYERS keeps the route below the layers that the sign-off
 # holds unchanged.
+# The database keeps the flow's routing layers for later stages and
+# checks; the ECO's narrower range holds only for its own route.
+set flow_min_layer [$block getMinRoutingLayer]
+set flow_max_layer [$block getMaxRoutingLayer]
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 global_route -verbose
 detailed_route \
   -droute_end_iter 64 -no_pin_access -output_drc $::env(RESULTS_DIR)/scan_en_gates_drc.rpt -verbose 1
+
+$block setMinRoutingLayer $flow_min_layer
+$block setMaxRoutingLayer $flow_max_layer
 
 # ------------------------------------------------------------
 # Give the held nets their wires back

@@ -25,7 +25,7 @@ Liberty checks among them: the tile's views lie within +1.1 / -0.9 ps of the
 tile's netlist and the top's within +1.1 / -1.1 ps of the flat netlist, at
 three operating points and three corners (release 1.0's: up to +74.7 ps
 and +141.1 ps optimistic). The views of both levels are listed with sizes
-and digests in [runs/views-list.txt](runs/views-list.txt), and every
+and digests in [runs/views-list-1.1.txt](runs/views-list-1.1.txt), and every
 sign-off figure of the run is in [doc/results.rst](doc/results.rst).
 
 Release 1.1 changes the views, the checks and the top's flow from release
@@ -40,16 +40,26 @@ clock gate's test enable on `scan_en` at both levels (design review, row
 C6), as a metal-only ECO on release 1.1's routed layouts: the RTL change is
 a patch in [eco/](eco/) applied to a copy, and `flow/eco/scan_en_gates.tcl`
 moves the gates' pins and routes only the nets whose pins changed, with
-every other wire held. The development runs of 28 December
-([runs/eco-1.2.rst](runs/eco-1.2.rst)) give, for the tile, 0 cells added,
-removed, resized or moved and 3 nets routed again, with the sign-off's
-`frozen` check passing; release 1.1's rebuilt top gives release 1.1's GDS
-digest and its ECO routes 14 nets again. The capture test (`make
-capture-test-release-1.1`, commit 38b03fe) detects 0 of 7 tile and 0 of 20
-top faults on release 1.1, as it must. Not yet run: the top's ECO sign-off,
-the tile's ECO sign-off past its power check, the views and flat checks of
-release 1.2, and the release's clean run; until then every figure below is
-release 1.1's.
+every other wire held. The first unattended `SIGNOFF_RELEASE=1 make
+signoff`, of commit 1f7eed3 from a clean clone on 28 December
+([runs/release-1.2.rst](runs/release-1.2.rst)), rebuilt release 1.1's
+layouts with release 1.1's GDS digests at both levels, ran both ECOs
+(tile: 0 cells added, removed, resized or moved, 3 nets routed again, the
+sign-off's `frozen` check passing; top: 14 nets routed again), and the
+capture test passed on release 1.2's netlists (tile 5 of 7 faults detected
+and 2 proved redundant, top 20 of 20) and detected none on release 1.1's
+(0 of 7, 0 of 20). It did **not** sign off: the router's checker finds
+spacing faults between the ECO's new wires and held wires at both levels
+(tile 1 corner-spacing fault, top 8 corner-spacing and 4 end-of-line
+faults), so the tile's release run says SIGNOFF FAIL on `routing` alone
+(28 checks passed). Two further faults of the run are mended in the
+commit after it (the ECO left its narrow routing-layer range in the
+database, which the floorplan rules reject, and the top's recording run
+started before the tile's release report existed), and the run's clone
+lay outside the project's parent folder, so the sign-off found no locked
+limits to compare (`lock` not applicable). The routing faults are open
+([runs/release-1.2.rst](runs/release-1.2.rst), section 8). Until release
+1.2 signs off, every figure below is release 1.1's.
 
 ## Targets and results
 
@@ -85,7 +95,7 @@ byte for byte, so its figures are those of release 1.0.
 | DRC, LVS by trace and routing, top | clean | DRC (415 of 2,072 windows drawn), LVS by trace and routing pass; 0 router violations, every signal net routed | release run | 1f05c22 |
 | Equivalence with the synthesized netlist | every point | tile 5 of 5 items, top 6 of 6 items; the RTL check passes at both levels | release run | 1f05c22 |
 | Release bars | SIGNOFF PASS at each level | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (30 checks), both with `--release` | release run | 1f05c22 |
-| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | 34 files, 1.15 GB ([runs/views-list.txt](runs/views-list.txt)); the three SPEF files of a level are one extraction, since the platform's rules hold one corner | release run | 1f05c22 |
+| Hand-off views | GDS, LEF, Liberty at SS, FF, TT, netlist, SPEF, SDC | 34 files, 1.15 GB ([runs/views-list-1.1.txt](runs/views-list-1.1.txt)); the three SPEF files of a level are one extraction, since the platform's rules hold one corner | release run | 1f05c22 |
 | Tile Liberty against the tile's netlist | within 5 ps both ways (project check) | PASS: +1.1 ps to -0.9 ps over 340 bits, three operating points and three corners (release 1.0's views: up to +48.2 ps in setup at ``scan_en``, +74.7 ps at 150 ps input transition, and +19.0 ps in hold) | `make tile-liberty-check` in the release run | 1f05c22 |
 | Top Liberty against the flat netlist | within 5 ps both ways (project check) | PASS: +1.1 ps (``scan_in[121]``, setup, SS) to -1.1 ps (``scan_in[11]``, hold, SS), both at 150 ps/40 ps/20 fF, over 944 bits, three operating points and three corners (release 1.0's views: up to +141.1 ps in setup at ``scan_en`` and +94.2 ps in hold at ``m_axis_tvalid``) | `make lku-liberty-check` in the release run | 1f05c22 |
 | Tile cells | planned 25,000 (sign-off bound 75,000 logic cells) | 65,648 logic cells, 72,781 placed, 10,944 um2 at 51.3% | release run | 1f05c22 |
@@ -95,14 +105,14 @@ byte for byte, so its figures are those of release 1.0.
 
 Closed: the specification and interface definition, the review tables
 (the plan's and the changed clock plan's), the reference model, the RTL of
-both levels with its three changes after freeze, the self-checking bench,
-constraints by mode for both levels, synthesis with scan flops and root
-clock gates, floorplans and power grids designed from the data flow and
-the bump array, both levels through routing, ECO, GDS and hand-off views
-from one clean run, both levels signed off in that run with the release
-bars, Liberty views true to their netlists at both levels with two checks
-that judge them, the integration notes, and the project's own checks, each
-seen to fail on a bad input
+both levels with its three changes after freeze and release 1.2's patch,
+the self-checking bench, constraints by mode for both levels, synthesis
+with scan flops and root clock gates, floorplans and power grids designed
+from the data flow and the bump array, both levels through routing, ECO,
+GDS and hand-off views from one clean run, both levels signed off in that
+run with the release bars, Liberty views true to their netlists at both
+levels with two checks that judge them, the integration notes, and the
+project's own checks, each seen to fail on a bad input
 ([runs/clock-plan.rst](runs/clock-plan.rst),
 [runs/top-grid.rst](runs/top-grid.rst),
 [runs/tile-route.rst](runs/tile-route.rst),
@@ -110,8 +120,12 @@ seen to fail on a bad input
 [runs/clean-signoff.rst](runs/clean-signoff.rst),
 [runs/views-1.1.rst](runs/views-1.1.rst),
 [runs/release-1.1.rst](runs/release-1.1.rst),
+[runs/eco-1.2.rst](runs/eco-1.2.rst),
+[runs/release-1.2.rst](runs/release-1.2.rst),
 [runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending:
-there is no `signoff/pending`.
+there is no `signoff/pending`. Release 1.2 is open (above): its ECO, its
+capture test and its schedule ran end to end in one unattended clean run,
+and its layouts fail the sign-off's `routing` check at both levels.
 
 Open, and known limits (none of them a sign-off miss):
 
@@ -189,45 +203,65 @@ and 4 threads); a fresh clone of 1f05c22 with an empty HOME took 12.5
 minutes (CI dry run 10, [runs/README.md](runs/README.md): 15 passed). The top's mutant
 proofs need about 21 GB of free memory.
 
-The full sign-off, from a clean checkout, took 415 minutes on 15 cores with
-47 GB of memory in the clean run of release 1.1 (commit 1f05c22,
-[runs/release-1.1.rst](runs/release-1.1.rst)): the tile to its views 135 minutes, the top to global route 13 beside the tile's sign-off of 27 and its Liberty check of 4, the top's detailed route, ECO in two passes and GDS 162, the top's sign-off 48 with the release bars, the top's views 71 beside it (19 of them held while the sign-off's mutant proofs ran), and the top's seven flat sessions, which ended 55 minutes after the sign-off (made by hand in the run's checkout as soon as their inputs were there, [runs/release-1.1.rst](runs/release-1.1.rst), section 2). The detailed
-routes peak at 18 to 31 GB:
+The full sign-off of release 1.2, from a clean checkout, took 350 minutes
+on 15 cores with 47 GB of memory in its first clean run (commit 1f7eed3,
+[runs/release-1.2.rst](runs/release-1.2.rst), section 2, with the run's
+critical path), unattended. The clone must lie beside the project's locked limits, as the
+working checkout does, or the sign-off finds none to compare:
 
     SIGNOFF_RELEASE=1 make signoff
 
-It builds the tile to GDS with its ECO and writes the tile's hand-off views;
-runs the tile's sign-off (with its idle run) and then the tile's Liberty
-check beside the top's layout (synthesis to GDS, with the ECO's two
-passes); then the top's sign-off and idle run beside the top's views and
-the checks that read only the final databases and netlists (`reset-x`,
-`scan-shift`, `slvt-share`, the floorplan and scan rules on both routed
-databases); then the top's seven flat sessions, three at a time, and the
-verdicts that read both levels' sign-off outputs: `flat-timing`,
-`clock-window`, `power-check` and `lku-liberty-check`. With
-`SIGNOFF_RELEASE=1` both levels' sign-offs run with the release bars, so
-that the one run gives the release checks as well; without it they run
-with the normal bars. Large jobs beside the top's sign-off run the machine
-out of memory (a release check beside it was stopped by the kernel in the
-clean run of release 1.0). Each step's log is in
-`build/signoff_run/`, and the last line gives the count of passed and failed
-steps. Every check that the project writes has a bad-input test (`make
-timing-bad-inputs`, `power-check-bad-inputs`, `slvt-share-bad-inputs`,
+`rtl/`, `constraints/` and `flow/` are release 1.1's, so the run first
+rebuilds release 1.1's layouts: the tile to GDS with its hold ECO, and the
+top on the committed copies of release 1.1's tile views
+(`eco/release-1.1/lku_tile`) to global route and detailed route, the two
+detailed routes side by side, then the top's ECO in two passes and the
+merge with the tile's GDS. `make eco-release-check` then compares both GDS
+with release 1.1's SHA-256 digests, at the write time that release 1.1's
+files carry. The ECO runs at each level (`make eco-tile`, `make eco-top`)
+on the patched RTL's netlists (`make eco-rtl` applies
+`eco/scan_en_gates.patch` to a copy, and `make eco-tile-synth` and
+`eco-top-synth` synthesize it for equivalence). Each level's sign-off of
+the ECO (`signoff/lku_tile_eco.toml`, `signoff/lku_eco.toml`, with a
+`[frozen]` table whose start is the rebuilt release 1.1 database) runs
+first with `--record` on the checks that give the recorded figures, which
+writes them to `runs/signoff.csv`, and then with the release bars; the
+top's release sign-off reads the tile's (check `levels`). Beside them run
+the idle power runs, the views of release 1.2 (`build/eco/views/`), the
+capture test at both levels and on release 1.1's netlists, and the checks
+that read only the final databases and netlists (`reset-x`, `scan-shift`,
+`slvt-share`, the floorplan and scan rules); then the top's seven flat
+sessions, three at a time, and the verdicts that read both levels'
+sign-off outputs: `flat-timing`, `clock-window`, `power-check` and
+`lku-liberty-check`. `make eco-check-NAME` runs the target NAME on release
+1.2's files. Memory is shared by a ledger of each large step's measured
+peak (`scripts/memory_slot.py`, 46 GB in all; the detailed routes and the
+top's ECO peak at 18 to 36 GB), so nothing outside the run needs to hold or
+start a step. With `SIGNOFF_RELEASE=1` both levels' sign-offs run with the
+release bars; without it they run with the normal bars and without the
+recording runs. Each step's log is in `build/signoff_run/`, and the last
+line gives the count of passed and failed steps. Every check that the
+project writes has a bad-input test (`make timing-bad-inputs`,
+`power-check-bad-inputs`, `slvt-share-bad-inputs`,
 `scan-shift-bad-input`, `reset-x-bad-input`, `floorplan-check-bad-inputs`,
-`liberty-check-bad-inputs`), and so has the view writer
-(`view-fold-bad-inputs`).
+`liberty-check-bad-inputs`, `release-digest-bad-inputs`,
+`eco-timing-bad-input`, and `capture-test-release-1.1`, where the capture
+test must fail), and so has the view writer (`view-fold-bad-inputs`).
 
 The hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF of
 each corner, the flow's SDC and a stand-alone hand-off SDC for each mode,
-and the mean flop arrival at each corner) of both levels go to
-`build/views/`; the integration notes
+and the mean flop arrival at each corner) of release 1.2 go to
+`build/eco/views/`, and those of release 1.1's rebuilt layouts to
+`build/views/` (the tile's); the integration notes
 ([doc/integration.rst](doc/integration.rst)) say how to use them. `make
-signoff` writes them; by hand, `make views` writes them from the final
-databases and `make view-parasitics` adds each corner's SPEF from the
-sign-offs. `make views-list` writes the list of the views with sizes and
-digests ([runs/views-list.txt](runs/views-list.txt) for release 1.1):
+signoff` writes them; by hand, `make eco-tile-views eco-top-views` writes
+release 1.2's from the ECO's final databases and `make
+eco-check-view-parasitics` adds each corner's SPEF from the sign-offs.
+`make eco-check-views-list` writes the list of release 1.2's views with
+sizes and digests to `runs/views-list.txt` (release 1.1's are in
+[runs/views-list-1.1.txt](runs/views-list-1.1.txt)):
 
-    make views view-parasitics views-list
+    make eco-tile-views eco-top-views eco-check-view-parasitics eco-check-views-list
 
 The top is timed with the tile's Liberty views, and the chip with the top's.
 Each view is written from OpenSTA's `write_timing_model` and the port timing
@@ -244,7 +278,8 @@ pessimistic on any bit (the integration notes, section 1.1).
 ([doc/results.rst](doc/results.rst)) from the outputs of one `make
 signoff`.
 
-The layout pictures in `runs/` are generated from both levels' final databases:
+The layout pictures in `runs/` are generated from both levels' final
+databases (release 1.1's; `make eco-check-pictures` draws release 1.2's):
 
     make pictures
 

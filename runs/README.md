@@ -138,7 +138,7 @@ layout; their figures are in [function](function.rst).
 | top trial sign-off and flat timing | the rebuilt top after eco3, --only without bench, coverage, mutants | 24 checks passed, levels and goals failed on the trial's set-up; setup +13.3 ps, hold +7.1 ps; flat timing PASS (+13.6, +6.2 ps), clock window PASS (552.7 ps; 61.7, 84.0 ps); boundary paths agree within 0.3 to 1.8 ps | [views-1.1](views-1.1.rst) |
 | top Liberty against the flat netlist, release 1.0's views | the release's final database and its sign-off outputs, check of 483a276 | FAIL: setup optimism up to +141.1 ps (`scan_en`, SS), hold +94.2 ps (`m_axis_tvalid`), pessimism to -46.1 ps | [excerpt](excerpts/lku-liberty-check-1.0.txt) |
 | top Liberty against the flat netlist, writer of 81ddb35 | the rebuilt top (scratch), check of 483a276 | PASS at three points and three corners: +1.0 ps to -1.2 ps | [excerpt](excerpts/lku-liberty-check-1.1.txt) |
-| release 1.0's top views written again | the release's final database (4c731d5b) and tile views, flow of df81616 | SHA-256 of the three Liberty files equal to runs/views-list.txt; the before figures of the top's Liberty check use them | [views-1.1](views-1.1.rst) |
+| release 1.0's top views written again | the release's final database (4c731d5b) and tile views, flow of df81616 | SHA-256 of the three Liberty files equal to those of release 1.0's list; the before figures of the top's Liberty check use them | [views-1.1](views-1.1.rst) |
 | release 1.0's top on the tile's new views, scratch sign-off | the release's final database, signoff --only timing, tile views of f86620a | slack PASS: setup +1.1 ps (SS), hold +6.6 ps (FF), as in release 1.0; tile-boundary rows found agree with flat within 1.4 ps | [views-1.1](views-1.1.rst) |
 | top ECO pass 2 as committed, scratch (eco4) | the scratch top after eco3, eco.tcl of 1f05c22 with pass 2's bars | 0 swaps, 0 pins over the bar, 0 buffers, no route; under a minute | [release-1.1](release-1.1.rst) |
 | CI dry run 10, fresh clone, empty HOME | 1f05c22 | 15 passed, 0 failed, 750 s | [release-1.1](release-1.1.rst) |
@@ -148,3 +148,6 @@ layout; their figures are in [function](function.rst).
 | own checks, eighth pass (release run) | 1f05c22 | flat timing PASS (+24.9 ps, +6.2 ps), clock window PASS (543.6 ps; 54.3 and 72.2 ps), power check PASS (1.70%, 1.63%, idle 10.0%), reset-x, scan shift, SLVT (24.7%, 6.1%), floorplan rules PASS; tile-boundary rows agree with the sign-off within 0.1 to 1.8 ps | [release-1.1](release-1.1.rst) |
 | release 1.2 ECO development, tile | tile, release 1.1 database, ECO of this commit | ECO, GDS; sign-off ended at its power check (session end) | n/a | n/a | n/a | n/a | n/a | 0 cells added, removed, resized or moved; 3 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
 | release 1.1 top rebuilt, then release 1.2 ECO | top, commit 1f05c22, then ECO | ECO, GDS (digest of release 1.1's GDS equal) | n/a | n/a | n/a | n/a | 0 (router) | 14 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
+| release 1.2 clean run, tile | SIGNOFF_RELEASE=1 make signoff of 1f7eed3, clean clone | release 1.1 rebuilt (digest equal), ECO, sign-off SIGNOFF FAIL: routing (1 corner spacing), 28 passed; frozen 0/0/0/0 cells, 3 nets | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 1 router-check fault | 0 cells changed | 10,944 | [release-1.2](release-1.2.rst) |
+| release 1.2 clean run, top | the same run | release 1.1 rebuilt (digest equal), ECO (14 nets), sign-off SIGNOFF FAIL: routing, drc, levels, record; 26 passed; make signoff 29 passed, 5 failed, 350 min | +25.0 (record run) | 0 | +8.75 (record run) | 0 | 12 router-check faults, 16 DRC | 0 cells changed | 4,691 | [release-1.2](release-1.2.rst) |
+| ECO route with near nets regular, scratch | copy of the clean run's tile start database | stopped: 98 violations not falling after 20 minutes | n/a | n/a | n/a | n/a | 98 (router) | n/a | n/a | [eco-1.2](eco-1.2.rst) |

@@ -3,7 +3,7 @@
 Generated files, not edited: the tile's abstract and timing views as
 `make tile-views` of release 1.1 (commit 1f05c22) writes them into
 build/tile/abstract, copied from that build. Their digests equal those of
-release 1.1's hand-off views (runs/views-list.txt of that release).
+release 1.1's hand-off views (runs/views-list-1.1.txt).
 
 make signoff builds release 1.1's top layout on these copies, so that it
 can start beside the tile's layout instead of after it. The same run
