@@ -125,7 +125,7 @@ project's own checks, each seen to fail on a bad input
 [runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending:
 there is no `signoff/pending`. Release 1.2 is open (above): its ECO, its
 capture test and its schedule ran end to end in one unattended clean run,
-and its layouts fail the sign-off's `routing` check at both levels.
+and its layouts fail the sign-off's `routing` check at both levels. That miss has had two attempts (the ECO as run, and nets near the changed ones left regular), not the three after which a bar goes into `signoff/pending`, so it stands as a failing check of release 1.2, not a pending row ([runs/release-1.2.rst](runs/release-1.2.rst), section 8).
 
 Open, and known limits (none of them a sign-off miss):
 

@@ -151,3 +151,5 @@ layout; their figures are in [function](function.rst).
 | release 1.2 clean run, tile | SIGNOFF_RELEASE=1 make signoff of 1f7eed3, clean clone | release 1.1 rebuilt (digest equal), ECO, sign-off SIGNOFF FAIL: routing (1 corner spacing), 28 passed; frozen 0/0/0/0 cells, 3 nets | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 1 router-check fault | 0 cells changed | 10,944 | [release-1.2](release-1.2.rst) |
 | release 1.2 clean run, top | the same run | release 1.1 rebuilt (digest equal), ECO (14 nets), sign-off SIGNOFF FAIL: routing, drc, levels, record; 26 passed; make signoff 29 passed, 5 failed, 350 min | +25.0 (record run) | 0 | +8.75 (record run) | 0 | 12 router-check faults, 16 DRC | 0 cells changed | 4,691 | [release-1.2](release-1.2.rst) |
 | ECO route with near nets regular, scratch | copy of the clean run's tile start database | stopped: 98 violations not falling after 20 minutes | n/a | n/a | n/a | n/a | 98 (router) | n/a | n/a | [eco-1.2](eco-1.2.rst) |
+| ECO with the flow's routing layers restored, scratch | copy of the clean run's tile start database, stage of c6cc9a2 | ECO, GDS; router 0 violations; tile floorplan and scan rules 16 of 16 (routing_layers_database M2-M6) | n/a | n/a | n/a | n/a | 0 (router) | 3 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
+| scan_en timing, bad input | the clean run's tile ECO database (copy), clock cut to 300 ps | check FAIL as it must: worst slack -237.4 ps; target PASS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [own-checks](own-checks.rst) |
