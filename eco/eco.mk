@@ -23,6 +23,10 @@ ECO_TOP_ORFS      = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME)
 # every layer above as released.
 ECO_TILE_LAYERS   = M2-M4
 ECO_TOP_LAYERS    = M2-M7
+# At most this many rounds of routing: where the router's rule check finds
+# a new wire too close to a held one, the next round keeps the new wires
+# out of that place (flow/eco/scan_en_gates.tcl).
+ECO_ROUTE_ROUNDS  = 6
 ECO_VIEW_DIR      = build/eco/views
 ECO_VIEW_WORK     = build/eco/views_work
 ECO_SIGNOFF_TILE  = build/signoff/lku_tile_eco
@@ -97,7 +101,7 @@ endef
 eco-tile:
 	mkdir -p $(ECO_TILE_FINAL)
 	$(ECO_TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/scan_en_gates.tcl RUN_LOG_NAME_STEM=scan_en_gates \
-	  ECO_START=$(TILE_FINAL) ECO_REPORT=$(ECO_TILE_FINAL)/scan_en_gates.txt ECO_ROUTING_LAYERS=$(ECO_TILE_LAYERS)
+	  ECO_START=$(TILE_FINAL) ECO_REPORT=$(ECO_TILE_FINAL)/scan_en_gates.txt ECO_ROUTING_LAYERS=$(ECO_TILE_LAYERS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
 	$(ECO_TILE_ORFS) do-6_report
 	$(ECO_TILE_ORFS) do-gds
 	$(call eco_timing,$(ECO_TILE_ORFS),$(ROOT)/constraints/lku_tile.sdc,$(ECO_TILE_FINAL))
@@ -119,7 +123,7 @@ eco-tile-views: VIEW_WORK = $(ECO_VIEW_WORK)
 eco-top:
 	mkdir -p $(ECO_TOP_FINAL)
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/scan_en_gates.tcl RUN_LOG_NAME_STEM=scan_en_gates \
-	  ECO_START=$(TOP_FINAL) ECO_REPORT=$(ECO_TOP_FINAL)/scan_en_gates.txt ECO_ROUTING_LAYERS=$(ECO_TOP_LAYERS)
+	  ECO_START=$(TOP_FINAL) ECO_REPORT=$(ECO_TOP_FINAL)/scan_en_gates.txt ECO_ROUTING_LAYERS=$(ECO_TOP_LAYERS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
 	$(ECO_TOP_ORFS) do-6_report
 	$(ECO_TOP_ORFS) do-gds
 	$(call eco_timing,$(ECO_TOP_ORFS),$(ROOT)/constraints/lku.sdc,$(ECO_TOP_FINAL))

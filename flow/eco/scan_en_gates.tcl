@@ -4,12 +4,16 @@
 # Moves the test-enable pin (SE) of every integrated clock gate of a
 # released routed database (ECO_START/6_final.odb) from the test_mode tree
 # to the nearest net of the scan_en tree, and routes the nets whose pins
-# changed while every other wire is held: for the route each other routed
-# net is special, drawn as fixed special boxes from its own wire, and it
-# gets that wire back afterwards. No cell is added, removed, moved or
-# resized. ECO_REPORT lists each moved pin and changed net; the route keeps
-# to ECO_ROUTING_LAYERS.
+# changed while every other wire is held (eco_route.tcl). A held net that
+# the router's rule check (route_check.tcl) then finds too close to a
+# routed one is routed again with them in the next round, for at most
+# ECO_ROUTE_ROUNDS rounds. Each round and each check is a session of its
+# own, since a session that has routed keeps the router's view of the
+# held wires. No cell is added, removed, moved or resized. ECO_REPORT lists
+# each moved pin, changed net and round; the route keeps to
+# ECO_ROUTING_LAYERS.
 
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(ECO_START)/6_final.odb
 
@@ -130,6 +134,7 @@ foreach gate $gates {
 
 # Each changed net is routed again; one left with its driver alone keeps
 # no wire.
+set route [dict create]
 foreach name [dict keys $changed] {
   set net [dict get $changed $name]
   set sinks 0
@@ -138,7 +143,9 @@ foreach name [dict keys $changed] {
       incr sinks
     }
   }
-  if { [$net getWire] != "NULL" } {
+  if { $sinks > 0 } {
+    dict set route $name $net
+  } elseif { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
   $net clearGuides
@@ -150,89 +157,205 @@ if { $moved == 0 } {
 }
 
 # ------------------------------------------------------------
-# Hold every other wire
+# Rounds of routing and checking
 # ------------------------------------------------------------
-# The router may rip up any regular net near a new wire, so each other
-# routed net is special for the route, with its own shapes as fixed boxes.
-# Their routing guides go, since the router would take them for work; a
-# guide is no part of the layout.
-set path_iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set held {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] == "NULL" } {
-    continue
+# The router checks corner and end-of-line spacing only between regular
+# wires, and in a round every held net is special; so after each round the
+# router's rule check runs over the routed nets' area with every wire
+# regular. For a violation between a routed net and a held one, the
+# violation's box, widened by two of its layer's pitches, becomes a keep-out
+# on that layer for the routed nets in later rounds, so that the held wire
+# stays as released. Where a keep-out there has already failed, the held
+# net is routed with them in the next round instead, if its wire lies
+# within the ECO's layers.
+# Violations between held nets alone are release 1.1's wiring, and those
+# between routed nets alone were checked by the router itself; both are
+# listed and left as they are.
+set results $::env(RESULTS_DIR)
+set pins_db $results/scan_en_gates_pins.odb
+write_db $pins_db
+
+# The router's report: each violation's type, layer, place and nets. A line
+# that is none of the report's three kinds stops the stage.
+proc read_violations { file } {
+  set violations {}
+  set channel [open $file r]
+  set type ""
+  set nets {}
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^violation type: (.*)$} $line -> type] } {
+      set nets {}
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source [split [string trim $sources]] {
+        if { [regexp {^net:(.+)$} $source -> name] } {
+          lappend nets $name
+        }
+      }
+    } elseif { [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                  $line -> x1 y1 x2 y2 layer] } {
+      lappend violations [list $type $layer $x1 $y1 $nets $x2 $y2]
+    } elseif { [string trim $line] != "" } {
+      close $channel
+      utl::error FLW 996 "Unread line in $file: $line"
+    }
   }
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net FIXED]
-  $path_iterator begin $wire
+  close $channel
+  return $violations
+}
+
+# The database's name of a net that a report names
+proc find_net { name } {
+  set net [$::block findNet $name]
+  if { $net == "NULL" } {
+    set net [$::block findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+# The routing levels that a net's wire uses
+proc wire_levels { net } {
+  set levels [dict create]
+  if { [$net getWire] == "NULL" } {
+    return {}
+  }
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $path_iterator begin [$net getWire]
   while { [$path_iterator getNextPath $path] } {
     while { [$path_iterator getNextShape $path_shape] } {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if { [$shape isVia] } {
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      if { ![$shape isVia] } {
+        dict set levels [[$shape getTechLayer] getRoutingLevel] 1
       }
     }
   }
-  $wire detach
-  $net setSpecial
-  $net clearGuides
-  lappend held $net $wire
-}
-note "held [expr { [llength $held] / 2 }] routed nets as special wires"
-
-# ------------------------------------------------------------
-# Route the changed nets
-# ------------------------------------------------------------
-# ECO_ROUTING_LAYERS keeps the route below the layers that the sign-off
-# holds unchanged.
-# The database keeps the flow's routing layers for later stages and
-# checks; the ECO's narrower range holds only for its own route.
-set flow_min_layer [$block getMinRoutingLayer]
-set flow_max_layer [$block getMaxRoutingLayer]
-set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
-global_route -verbose
-detailed_route \
-  -droute_end_iter 64 -no_pin_access -output_drc $::env(RESULTS_DIR)/scan_en_gates_drc.rpt -verbose 1
-
-$block setMinRoutingLayer $flow_min_layer
-$block setMaxRoutingLayer $flow_max_layer
-
-# ------------------------------------------------------------
-# Give the held nets their wires back
-# ------------------------------------------------------------
-foreach { net wire } $held {
-  $net destroySWires
-  $net clearSpecial
-  $wire attach $net
+  return [dict keys $levels]
 }
 
-# Every signal net with more than one pin must be routed.
-set unrouted {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
-    continue
-  }
-  if { [$net getWire] == "NULL" } {
-    lappend unrouted [$net getName]
+# One session of the flow's OpenROAD; its log beside the results
+proc session { script log } {
+  if { [catch { exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) $script >& $log } message] } {
+    utl::error FLW 998 "[file tail $script] failed (log $log): $message"
   }
 }
-if { [llength $unrouted] > 0 } {
-  utl::error FLW 994 "[llength $unrouted] nets are not routed after the ECO's route: [lrange $unrouted 0 9]"
+
+lassign [split $::env(ECO_ROUTING_LAYERS) -] low high
+set low [[[ord::get_db_tech] findLayer $low] getRoutingLevel]
+set high [[[ord::get_db_tech] findLayer $high] getRoutingLevel]
+set rounds $::env(ECO_ROUTE_ROUNDS)
+set input $pins_db
+set ours 0
+set keepouts {}
+set keepout_file $results/scan_en_gates_keepouts.txt
+file delete -force $keepout_file
+for { set round 1 } { $round <= $rounds } { incr round } {
+  set names $results/scan_en_gates_nets_$round.txt
+  set channel [open $names w]
+  puts $channel [join [lsort [dict keys $route]] "\n"]
+  close $channel
+  set output $results/scan_en_gates_round_$round.odb
+  set ::env(ECO_ROUTE_IN) $input
+  set ::env(ECO_ROUTE_NETS) $names
+  set ::env(ECO_ROUTE_OUT) $output
+  set ::env(ECO_ROUTE_DRC) $results/scan_en_gates_drc_$round.rpt
+  set ::env(ECO_ROUTE_AREA) $results/scan_en_gates_area_$round.txt
+  set ::env(ECO_ROUTE_KEEPOUTS) $keepout_file
+  session $eco_dir/eco_route.tcl $results/scan_en_gates_route_$round.log
+  set channel [open $::env(ECO_ROUTE_AREA) r]
+  set area [string trim [read $channel]]
+  close $channel
+  set left [llength [read_violations $::env(ECO_ROUTE_DRC)]]
+  note "round $round: [dict size $route] nets routed with every other wire held; the router leaves $left violations"
+  if { $left > 0 } {
+    utl::error FLW 997 "The ECO's route leaves $left violations ($::env(ECO_ROUTE_DRC))."
+  }
+
+  set ::env(CHECK_DB) $output
+  set ::env(CHECK_AREA) $area
+  set ::env(CHECK_REPORT) $results/scan_en_gates_check_$round.rpt
+  file delete -force $::env(CHECK_REPORT)
+  session $eco_dir/route_check.tcl $results/scan_en_gates_check_$round.log
+  if { ![file exists $::env(CHECK_REPORT)] } {
+    utl::error FLW 999 "The rule check of round $round wrote no report."
+  }
+  set violations [read_violations $::env(CHECK_REPORT)]
+  note "round $round: the rule check over ([um [lindex $area 0]] [um [lindex $area 1]]) - ([um [lindex $area 2]] [um [lindex $area 3]]) um\
+ finds [llength $violations] violations"
+  if { $input != $pins_db } {
+    file delete -force $input
+  }
+  set input $output
+
+  set added 0
+  set blocked 0
+  set ours 0
+  set routed_before [dict keys $route]
+  set keepouts_before $keepouts
+  set last_routed $routed_before
+  foreach violation $violations {
+    lassign $violation type layer x y nets x2 y2
+    set routed {}
+    set others {}
+    foreach name $nets {
+      set net [find_net $name]
+      if { $net != "NULL" && [lsearch -exact $routed_before [$net getName]] >= 0 } {
+        lappend routed $net
+      } else {
+        lappend others $name
+      }
+    }
+    if { [llength $routed] == 0 } {
+      continue
+    }
+    incr ours
+    note "  $type/$layer at $x $y um: [join $nets { and }]"
+    # The keep-out that would move the routed wire away from this place
+    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+    set keepout [list $layer [expr { round($x * $dbu) - 2 * $pitch }] [expr { round($y * $dbu) - 2 * $pitch }] \
+                        [expr { round($x2 * $dbu) + 2 * $pitch }] [expr { round($y2 * $dbu) + 2 * $pitch }]]
+    lassign $keepout - kx1 ky1 kx2 ky2
+    foreach name $others {
+      set net [find_net $name]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [dict exists $route [$net getName]] } {
+        continue
+      }
+      set levels [wire_levels $net]
+      set movable [expr { [llength $levels] == 0 || ([tcl::mathfunc::min {*}$levels] >= $low && [tcl::mathfunc::max {*}$levels] <= $high) }]
+      set known [expr { [lsearch -exact $keepouts_before $keepout] >= 0 }]
+      if { $movable && $known } {
+        dict set route [$net getName] $net
+        note "  [$net getName] is routed again from round [expr { $round + 1 }] (a keep-out there did not serve)"
+        incr added
+      } elseif { !$known && [lsearch -exact $keepouts $keepout] < 0 } {
+        lappend keepouts $keepout
+        incr blocked
+        note "  keep-out on $layer ([um $kx1] [um $ky1]) - ([um $kx2] [um $ky2]) um for the routed nets from round [expr { $round + 1 }];\
+ [$net getName] stays as released[expr { $movable ? "" : " (it has wires outside $::env(ECO_ROUTING_LAYERS))" }]"
+      }
+    }
+  }
+  set channel [open $keepout_file w]
+  puts $channel [join $keepouts "\n"]
+  close $channel
+  note "round $round: $ours violations touch a routed net; $added held nets join the route; $blocked keep-outs added"
+  if { $added == 0 && $blocked == 0 } {
+    break
+  }
 }
-note "every signal net is routed"
+if { $round > $rounds } {
+  note "the last round's check asked for another round, beyond ECO_ROUTE_ROUNDS ($rounds): its nets and keep-outs were not routed"
+}
+if { $ours > 0 } {
+  note "$ours violations touching the routed nets remain after [expr { min($round, $rounds) }] rounds (above)"
+}
+note "nets routed again: [llength $last_routed] ([join [lsort $last_routed] { }])"
+note "every signal net is routed (eco_route.tcl, last round)"
 close $report
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file rename -force $input $results/6_1_fill.odb
+file delete -force $pins_db
+file copy -force $::env(ECO_START)/6_final.sdc $results/6_1_fill.sdc
