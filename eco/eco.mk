@@ -27,6 +27,9 @@ ECO_TOP_LAYERS    = M2-M7
 # a new wire too close to a held one, the next round keeps the new wires
 # out of that place (flow/eco/scan_en_gates.tcl).
 ECO_ROUTE_ROUNDS  = 6
+# The rule check between rounds runs in strips this wide (um): in one piece
+# the top's check took 22 GB, in 100 um strips 12 GB.
+ECO_CHECK_STRIP_UM = 100
 ECO_VIEW_DIR      = build/eco/views
 ECO_VIEW_WORK     = build/eco/views_work
 ECO_SIGNOFF_TILE  = build/signoff/lku_tile_eco
@@ -101,7 +104,7 @@ endef
 eco-tile:
 	mkdir -p $(ECO_TILE_FINAL)
 	$(ECO_TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/scan_en_gates.tcl RUN_LOG_NAME_STEM=scan_en_gates \
-	  ECO_START=$(TILE_FINAL) ECO_REPORT=$(ECO_TILE_FINAL)/scan_en_gates.txt ECO_ROUTING_LAYERS=$(ECO_TILE_LAYERS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
+	  ECO_START=$(TILE_FINAL) ECO_REPORT=$(ECO_TILE_FINAL)/scan_en_gates.txt ECO_ROUTING_LAYERS=$(ECO_TILE_LAYERS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_CHECK_STRIP_UM=$(ECO_CHECK_STRIP_UM)
 	$(ECO_TILE_ORFS) do-6_report
 	$(ECO_TILE_ORFS) do-gds
 	$(call eco_timing,$(ECO_TILE_ORFS),$(ROOT)/constraints/lku_tile.sdc,$(ECO_TILE_FINAL))
@@ -123,7 +126,7 @@ eco-tile-views: VIEW_WORK = $(ECO_VIEW_WORK)
 eco-top:
 	mkdir -p $(ECO_TOP_FINAL)
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/scan_en_gates.tcl RUN_LOG_NAME_STEM=scan_en_gates \
-	  ECO_START=$(TOP_FINAL) ECO_REPORT=$(ECO_TOP_FINAL)/scan_en_gates.txt ECO_ROUTING_LAYERS=$(ECO_TOP_LAYERS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
+	  ECO_START=$(TOP_FINAL) ECO_REPORT=$(ECO_TOP_FINAL)/scan_en_gates.txt ECO_ROUTING_LAYERS=$(ECO_TOP_LAYERS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_CHECK_STRIP_UM=$(ECO_CHECK_STRIP_UM)
 	$(ECO_TOP_ORFS) do-6_report
 	$(ECO_TOP_ORFS) do-gds
 	$(call eco_timing,$(ECO_TOP_ORFS),$(ROOT)/constraints/lku.sdc,$(ECO_TOP_FINAL))

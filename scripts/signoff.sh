@@ -35,8 +35,9 @@ start=$(date +%s)
 export MEMORY_LEDGER=$log/memory_slots.json
 # The machine has 48 GB. Declared peaks (GB), as measured on this machine:
 # the tile's detailed route 26.1 and its hold ECO 27.2, the top's detailed
-# route 18.4 and its hold ECO 35.7 (in its second pass), a tile sign-off 19.8. The two detailed
-# routes may run side by side; the top's ECO runs alone with the small steps.
+# route 18.4 and its hold ECO 35.7 (in its second pass), a tile sign-off 19.8; release
+# 1.2's ECO stage with its rule check in strips, tile about 7 and top about 17. The two
+# detailed routes may run side by side; the top's ECO runs alone with the small steps.
 export MEMORY_BUDGET_GB=46
 release_views=$(pwd)/eco/release-1.1/lku_tile
 
@@ -85,7 +86,7 @@ make_quiet="make --no-print-directory"
     step tile_place      $make_quiet tile-grt
     slot 27.5 tile_layout $make_quiet tile-final
     step tile_views      $make_quiet tile-views
-    slot 6.5 eco_tile    $make_quiet eco-tile
+    slot 8 eco_tile      $make_quiet eco-tile
     step eco_tile_views  $make_quiet eco-tile-views
     after eco_tile_synth
     slot 3 signoff_tile_idle signoff run signoff/lku_tile_eco.toml --only power \
@@ -118,7 +119,7 @@ after tile_layout
 step top_merge          $make_quiet top-merge
 step release_check      $make_quiet eco-release-check
 after eco_tile_views
-slot 6.5 eco_top        $make_quiet eco-top
+slot 18 eco_top         $make_quiet eco-top
 after eco_top_synth
 
 # Both top runs read the tile's release report (checks 'power' and

@@ -274,6 +274,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   set ::env(CHECK_DB) $output
   set ::env(CHECK_AREA) $area
   set ::env(CHECK_REPORT) $results/scan_en_gates_check_$round.rpt
+  set ::env(CHECK_STRIP_UM) $::env(ECO_CHECK_STRIP_UM)
   file delete -force $::env(CHECK_REPORT)
   session $eco_dir/route_check.tcl $results/scan_en_gates_check_$round.log
   if { ![file exists $::env(CHECK_REPORT)] } {
