@@ -174,3 +174,78 @@ fall in 20 minutes, and the attempt was stopped and not kept. The stage
 also left its narrow routing range (M2-M4) in the database, which the
 tile's floorplan rules reject; the stage now restores the flow's range
 after its route, and the rules then passed 16 of 16 on its output.
+
+8. Routing in rounds (29 December)
+----------------------------------
+
+The third attempt at the routing faults of section 7. Runs on copies of
+the release 1.2 clean run's start databases (tile and top) under
+``/var/cache``, 8 threads for each stage.
+
+**The check.** The router's own rule check (``drt::check_drc``) finds the
+faults once every wire is regular again, but only in a fresh session: run
+in the session that routed, it reused the router's view of the route, in
+which the held nets were still special, and found nothing; a second
+``detailed_route`` in that session stopped with DRT-0053. So each round's
+route (``flow/eco/eco_route.tcl``) and each check
+(``flow/eco/route_check.tcl``) is now an OpenROAD session of its own,
+started by the stage (``flow/eco/scan_en_gates.tcl``), which reads the
+check's report and stops on any line it cannot read. On the top's first
+round the check named the same twelve faults as the clean run's sign-off
+(8 corner spacing, 4 end-of-line on ``_10650_``/``net7525``), and on the
+tile the one corner spacing of ``net8848`` against ``u_input/net5941``.
+The check also reports markers between held nets alone (about 240 over the
+top's area, 11 over the tile's); those are release 1.1's wiring, which
+signed off, and are left alone.
+
+**Variant A: route the held net too.** Each held net named in a fault
+with a routed net joined the next round. Tile: 2, 3, 5, 8 nets in four
+rounds; the last fault was against a clock net with wires on M5, which the
+ECO may not touch. Top: 13, 22 and 32 nets in three rounds and 47 due in the fourth, each round's
+new routes meeting new held neighbours; stopped, not kept.
+
+**Variant B: a keep-out.** Each fault between a routed and a held net
+becomes an obstruction, on its layer, over the fault's box widened by two
+pitches, for the routed nets in the next round; the held net keeps its
+released wire. Only where a keep-out at the same place has already failed
+is the held net routed too (within the ECO's layers). Kept:
+
+==========  ======  =============================================  =================
+Level       Rounds  Faults touching a routed net, by round          Nets routed again
+==========  ======  =============================================  =================
+tile        2       1, 0                                           2 (+1 unwired)
+top         5       12, 5, 1, 1, 0                                 13 (+1 unwired)
+==========  ======  =============================================  =================
+
+The stage took 7 minutes on the tile and 31 on the top (a top round: 5
+minutes of routing, most of it the router's first pass over the whole die,
+and under 2 of checking). In one piece the top's check took 21.8 GB (seen
+killed by the kernel beside other runs); in strips of 100 um, 12.1 GB and
+97 s, with the same faults on the routed nets. ``make signoff`` declares
+the stage at 8 GB (tile) and 18 GB (top); the whole machine's use peaked at
+12.8 GB during the top's stage.
+
+**Sign-off of the tile.** The clean run's build of 1f7eed3, with the ECO,
+views and sign-off of commit 5dcfd65 (``make eco-tile``, ``make
+eco-tile-views``, ``signoff run signoff/lku_tile_eco.toml``): **SIGNOFF
+PASS, 29 passed** (``lock`` not applicable, since that build lies outside
+the project's parent folder); ``frozen`` 11 of 11, ``routing`` 6 of 6,
+``drc`` 3 of 3; setup +50.9 ps, hold +3.7 ps, 36.95 mW. The tile's
+floorplan rules on the same output: 16 of 16.
+
+**Sign-off of the top.** The same build, with the top's ECO of commit
+3e5eba2 on that tile (``make eco-top``, 05:39 to 06:16; ``signoff run
+signoff/lku_eco.toml``, 06:16 to 07:04): 29 passed, among them ``routing``
+6 of 6, ``drc`` 3 of 3, ``frozen`` 11 of 11 (cells added, removed, resized
+and moved 0/0/0/0, 14 nets routed again) and ``levels``; setup +25.0 ps,
+hold +8.75 ps, 319.61 mW. It says SIGNOFF FAIL on ``record`` alone: the
+top's row in ``runs/signoff.csv`` comes from the clean run's recording run,
+which started before the tile's release report existed and so holds no
+power figure. A release run records first, so this does not recur there.
+
+Excerpts: ``runs/excerpts/eco_tile-dev-5dcfd65.txt``,
+``runs/excerpts/eco_top-dev-3e5eba2.txt`` (the stages' reports, with every
+round, fault and keep-out), ``runs/excerpts/signoff_tile-dev-5dcfd65.txt``
+and ``runs/excerpts/signoff_top-dev-3e5eba2.txt``. These are development
+runs on one build, not the release: release 1.2 needs the clean run of one
+commit.

@@ -199,7 +199,17 @@ tile start database, in the working checkout). The views' list of release
 - The routing faults at both levels (section 5): release 1.2 is not
   signed off. One attempt to mend them, leaving the nets within 2 um of
   the changed nets regular for the route (``runs/eco-1.2.rst``, section 7),
-  did not converge (98 violations after 20 minutes) and was not kept.
+  did not converge (98 violations after 20 minutes) and was not kept. A
+  third, routing in rounds with the router's rule check between them and
+  a keep-out at each fault against a held wire (``runs/eco-1.2.rst``,
+  section 8), mended them on this run's build: the tile's sign-off then
+  said SIGNOFF PASS (29 passed) and the top's passed every check but
+  ``record`` (the csv row named below). Those are development runs; the
+  clean run of the mended commit is still to come. The top's stage now
+  takes about 37 minutes in place of 5; in the schedule it runs beside the
+  tile's recording and release runs (together 41 minutes in this run), so
+  the critical path should grow little, which no end-to-end run has shown
+  yet.
 - The clean run must be cloned where the sign-off finds the locked limits.
 - The tile's routing-layer fault and the order of the top's recording run
   are mended in the next commit, which has not run end to end; the top's

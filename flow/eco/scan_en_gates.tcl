@@ -168,9 +168,10 @@ if { $moved == 0 } {
 # stays as released. Where a keep-out there has already failed, the held
 # net is routed with them in the next round instead, if its wire lies
 # within the ECO's layers.
-# Violations between held nets alone are release 1.1's wiring, and those
-# between routed nets alone were checked by the router itself; both are
-# listed and left as they are.
+# Violations between held nets alone are release 1.1's wiring and are left
+# as they are (each round's check report keeps them). Those between routed
+# nets alone, which the router has checked itself, are listed in the
+# report and left to the sign-off.
 set results $::env(RESULTS_DIR)
 set pins_db $results/scan_en_gates_pins.odb
 write_db $pins_db

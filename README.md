@@ -57,7 +57,13 @@ commit after it (the ECO left its narrow routing-layer range in the
 database, which the floorplan rules reject, and the top's recording run
 started before the tile's release report existed), and the run's clone
 lay outside the project's parent folder, so the sign-off found no locked
-limits to compare (`lock` not applicable). The routing faults are open
+limits to compare (`lock` not applicable). The ECO stage now
+routes in rounds, with the router's rule check between them and a keep-out
+at each fault against a held wire; on that run's build the tile's ECO then
+signed off (SIGNOFF PASS, 29 passed) and the top's passed every check but
+`record`, whose csv row that run wrote without a power figure
+([runs/eco-1.2.rst](runs/eco-1.2.rst), section 8). Those are development
+runs: the clean run of the mended commit is still to come
 ([runs/release-1.2.rst](runs/release-1.2.rst), section 8). Until release
 1.2 signs off, every figure below is release 1.1's.
 
@@ -125,7 +131,7 @@ project's own checks, each seen to fail on a bad input
 [runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending:
 there is no `signoff/pending`. Release 1.2 is open (above): its ECO, its
 capture test and its schedule ran end to end in one unattended clean run,
-and its layouts fail the sign-off's `routing` check at both levels. That miss has had two attempts (the ECO as run, and nets near the changed ones left regular), not the three after which a bar goes into `signoff/pending`, so it stands as a failing check of release 1.2, not a pending row ([runs/release-1.2.rst](runs/release-1.2.rst), section 8).
+and its layouts failed the sign-off's `routing` check at both levels. The third attempt at that miss (routing in rounds) passed `routing` at both levels in development runs on that run's build ([runs/eco-1.2.rst](runs/eco-1.2.rst), section 8), so no bar goes into `signoff/pending`; release 1.2 stays open until the clean run of the mended commit signs off ([runs/release-1.2.rst](runs/release-1.2.rst), section 8).
 
 Open, and known limits (none of them a sign-off miss):
 

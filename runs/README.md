@@ -152,4 +152,7 @@ layout; their figures are in [function](function.rst).
 | release 1.2 clean run, top | the same run | release 1.1 rebuilt (digest equal), ECO (14 nets), sign-off SIGNOFF FAIL: routing, drc, levels, record; 26 passed; make signoff 29 passed, 5 failed, 350 min | +25.0 (record run) | 0 | +8.75 (record run) | 0 | 12 router-check faults, 16 DRC | 0 cells changed | 4,691 | [release-1.2](release-1.2.rst) |
 | ECO route with near nets regular, scratch | copy of the clean run's tile start database | stopped: 98 violations not falling after 20 minutes | n/a | n/a | n/a | n/a | 98 (router) | n/a | n/a | [eco-1.2](eco-1.2.rst) |
 | ECO with the flow's routing layers restored, scratch | copy of the clean run's tile start database, stage of c6cc9a2 | ECO, GDS; router 0 violations; tile floorplan and scan rules 16 of 16 (routing_layers_database M2-M6) | n/a | n/a | n/a | n/a | 0 (router) | 3 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
+| ECO in rounds, held nets routed again (variant A), scratch | copies of the clean run's tile and top start databases | tile: 2, 3, 5, 8 nets in four rounds, one fault left against a clock net on M5; top: 13, 22 and 32 nets in three rounds, 47 due in the fourth, stopped, not kept | n/a | n/a | n/a | n/a | tile 1, top growing (rule check) | n/a | n/a | [eco-1.2](eco-1.2.rst) |
+| ECO in rounds with keep-outs, tile | the clean run's build of 1f7eed3, stage of 5dcfd65, then views and sign-off | 2 rounds (1 fault, then 0); sign-off SIGNOFF PASS, 29 passed (lock not applicable outside the parent folder); frozen 0/0/0/0 cells, 3 nets | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 0 | 0 cells changed | 10,944 | [eco-1.2](eco-1.2.rst) |
+| ECO in rounds with keep-outs, top | the same build, stage of 3e5eba2 on that tile, then sign-off | 5 rounds (12, 5, 1, 1, 0 faults), 31 min; sign-off 29 passed, FAIL on record alone (csv row without power); frozen 0/0/0/0 cells, 14 nets; rule check 12.1 GB in 100 um strips (21.8 GB in one piece) | +25.0 (sign-off) | 0 | +8.75 (sign-off) | 0 | 0 | 0 cells changed | 4,691 | [eco-1.2](eco-1.2.rst) |
 | scan_en timing, bad input | the clean run's tile ECO database (copy), clock cut to 300 ps | check FAIL as it must: worst slack -237.4 ps; target PASS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [own-checks](own-checks.rst) |
