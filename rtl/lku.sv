@@ -30,6 +30,10 @@ module lku
     // Head logic leaves reset one cycle after the tiles of the last column
     localparam int HEAD_RESET_STAGES = COLUMNS + 2;
 
+    // The clock gates' test enable is scan_en, which opens them in shift
+    // only. test_mode goes to the tiles' pins alone, where nothing reads it:
+    // it keeps its pins, since the pins are frozen.
+
     // The top's own chains are stitched after synthesis
     assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
@@ -107,7 +111,7 @@ module lku
     lku_histogram u_histogram (
         .clk          (clk),
         .reset_n      (head_reset_n),
-        .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .op_accept    (op_accept),
         .op_kind      (op_kind),
         .op_index     (op_index),
@@ -160,7 +164,7 @@ module lku
     lku_collector u_collector (
         .clk           (clk),
         .reset_n       (head_reset_n),
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .window_push   (window_push),
         .window_entry  (window_entry),
         .window_ready  (window_ready),
@@ -195,7 +199,7 @@ module lku
         .COLUMN (0)
     ) u_spine_0 (
         .clk              (clk),
-        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .reset_west_n     (reset_sync_n),
         .reset_n          (column_reset_n[0]),
         .row_data_west    (dealer_row_data),
@@ -230,7 +234,7 @@ module lku
         .COLUMN (1)
     ) u_spine_1 (
         .clk              (clk),
-        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .reset_west_n     (column_reset_n[0]),
         .reset_n          (column_reset_n[1]),
         .row_data_west    (column_row_data[0]),
@@ -265,7 +269,7 @@ module lku
         .COLUMN (2)
     ) u_spine_2 (
         .clk              (clk),
-        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .reset_west_n     (column_reset_n[1]),
         .reset_n          (column_reset_n[2]),
         .row_data_west    (column_row_data[1]),
@@ -300,7 +304,7 @@ module lku
         .COLUMN (3)
     ) u_spine_3 (
         .clk              (clk),
-        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .reset_west_n     (column_reset_n[2]),
         .reset_n          (column_reset_n[3]),
         .row_data_west    (column_row_data[2]),

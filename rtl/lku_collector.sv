@@ -7,7 +7,7 @@ module lku_collector
 (
     input  logic                         clk,
     input  logic                         reset_n,
-    input  logic                         test_mode,
+    input  logic                         scan_en,
 
     input  logic                         window_push,
     input  logic [WINDOW_ENTRY_BITS-1:0] window_entry,
@@ -196,7 +196,7 @@ module lku_collector
     lku_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (enable || !reset_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
 

@@ -7,7 +7,7 @@ module lku_histogram
 (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        test_mode,
+    input  logic        scan_en,
 
     input  logic        op_accept,
     input  logic [2:0]  op_kind,
@@ -107,7 +107,7 @@ module lku_histogram
     lku_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (enable || !reset_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
 

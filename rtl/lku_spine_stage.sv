@@ -8,7 +8,7 @@ module lku_spine_stage
     parameter int COLUMN = 0
 ) (
     input  logic             clk,
-    input  logic             test_mode,
+    input  logic             scan_en,
 
     input  logic             reset_west_n,
     output logic             reset_n,
@@ -89,7 +89,7 @@ module lku_spine_stage
     lku_clock_gate u_row_gate (
         .clk         (clk),
         .enable      ((|(row_valid_west & REACHED)) || !reset_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (row_clk)
     );
 
@@ -133,7 +133,7 @@ module lku_spine_stage
     lku_clock_gate u_term_gate (
         .clk         (clk),
         .enable      (south_expected || north_expected || term_valid_east || !reset_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (term_clk)
     );
 

@@ -67,6 +67,9 @@ module lku_tile
     // The row gate's latch samples the row_valid pin, so the beat fields
     // are clocked only in the cycle of a beat. No flop behind it has a
     // reset.
+    // Each gate's test enable is scan_en, which opens it in shift only, so
+    // that in a capture cycle each gate follows its own enable. test_mode
+    // is read by nothing: it keeps its pin, since the pins are frozen.
     logic datapath_enable;
     logic challenge_enable;
     logic input_enable;
@@ -83,35 +86,35 @@ module lku_tile
     lku_clock_gate u_row_gate (
         .clk         (clk),
         .enable      (row_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (row_clk)
     );
 
     lku_clock_gate u_input_gate (
         .clk         (clk),
         .enable      (input_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (input_clk)
     );
 
     lku_clock_gate u_output_gate (
         .clk         (clk),
         .enable      (output_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
 
     lku_clock_gate u_datapath_gate (
         .clk         (clk),
         .enable      (datapath_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (datapath_clk)
     );
 
     lku_clock_gate u_challenge_gate (
         .clk         (clk),
         .enable      (challenge_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (challenge_clk)
     );
 

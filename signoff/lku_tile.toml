@@ -40,6 +40,14 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the clock gates take their test enable from scan_en (design review, row C6); the pin stays so that the tile's pins and the top's wiring stay as in release 1.1 (interface definition, Ports)"
+
+# ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
 # Flops are swapped to their scan twins after the floorplan and stitched
