@@ -125,9 +125,10 @@ other   (bad kind)  none
 ======  ==========  ==============================================================
 
 A job is sent as a JOB packet, then CHAL_Z and CHAL_ALPHA in either order, then
-exactly ``row count`` ROW packets, then exactly ``table size`` TABLE packets. A
-valid JOB has a row count from 1 to 2^31 - 1 and a table size from 1 to 256. The
-next job's JOB packet may follow the last TABLE packet in the next cycle.
+exactly ``row count`` ROW packets, then exactly ``table size`` TABLE packets.
+The entries of a table carry distinct indices. A valid JOB has a row count from
+1 to 2^31 - 1 and a table size from 1 to 256. The next job's JOB packet may
+follow the last TABLE packet in the next cycle.
 
 6. Output beats
 ===============

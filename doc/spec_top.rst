@@ -265,8 +265,7 @@ windows between, so the flag covers every term of the window.
 Stage valids, counts and the collector's output register are on the
 free-running clock. Every transfer out of the collector's gated branch is
 qualified by its registered enable, so a frozen value is never taken twice.
-After ``m_axis_tready`` returns from a stall the collector loses one cycle
-before its next beat.
+A stall costs no cycle once ``m_axis_tready`` returns.
 
 3.9 Reset
 ---------

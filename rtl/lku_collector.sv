@@ -417,8 +417,9 @@ module lku_collector
     // ------------------------------------------------------------
     // Enable for the next cycle
     // ------------------------------------------------------------
-    // The branch closes while the skid register is full and a sum waits; a
-    // returning tready costs one cycle before the next beat.
+    // The branch closes while the skid register is full and a sum waits.
+    // A stall costs no cycle once tready returns, because the skid register
+    // holds the next beat.
     logic work;
     logic stalled;
 
