@@ -133,21 +133,32 @@ when c is zero. Rows get the weight 1.
 
 The dealer takes operations from its operation queue and each table entry's
 weight from its weight queue. It deals windows of up to eight consecutive rows,
-or of up to eight consecutive table entries, to tiles 0 to 7 in turn. The tile
-pointer advances by one for each window and is reset only by ``rst_n``. A window
-closes on its eighth beat, on a beat with ``last``, or on a CLOSE operation. A
-CLOSE operation sends a close token to the tile that holds the open window, and
-sends nothing when no window is open.
+or of up to eight consecutive table entries, each to one tile. A window closes
+on its eighth beat, on a beat with ``last``, or on a CLOSE operation. A CLOSE
+operation sends a close token to the tile that holds the open window, and sends
+nothing when no window is open.
 
 The dealer keeps one credit counter per tile, reset to 8. A row, table entry or
 close token needs one credit at its tile. A challenge is sent to all eight
 tiles in one beat and needs one credit at each. Each ``row_ready`` pulse of a
 tile returns one credit. The dealer sends at most one beat a cycle.
 
+A new window goes to the free tile that became free first. A tile is free when
+everything dealt to it (windows and challenges) has been released, and it
+becomes free with the first credit of the release of its last dealt item. The
+dealer counts the items dealt to each tile and takes one off at the start of
+each run of ``row_ready`` pulses, because a tile releases each item in one run
+(section 4.6) and two releases of one tile are at least 79 cycles apart.
+Tiles that become free in the same cycle are served in tile order, and after a
+reset tile 0 is served first. Since every tile frees its window's entries 78
+cycles before the end of its period and a window takes eight cycles to deal,
+every tile receives its next window before its period ends whatever the tiles'
+relative phases, and windows complete in the order in which they were dealt.
+
 For each closed window the dealer pushes an entry with the window's term count
-(1 to 8) and kind into the window queue of the collector. An operation that
-ends a job marks that entry, or pushes an entry without a window when no window
-was open.
+(1 to 8), kind and tile into the window queue of the collector. An operation
+that ends a job marks that entry, or pushes an entry without a window when no
+window was open.
 
 3.5 Spine stages
 ----------------
@@ -165,7 +176,8 @@ registered there. Each stage also holds the reset register of its column.
 ----------------------
 
 The collector sends one grant (a one-cycle ``term_ready`` pulse) per window,
-in dealing order, and takes the window's terms in that order. Every term moves
+in dealing order, to the tile named in the window's entry, and takes the
+window's terms in that order. Every term moves
 west one stage per cycle, so two terms meet in a stage only if they would reach
 the collector in the same cycle. A grant is therefore timed by the cycle in
 which its first term can arrive at the earliest.
@@ -219,8 +231,8 @@ Skid buffer             2         beat                   registered ``s_axis_tre
 Operation queue         4         operation              covers the three-cycle weight latency of a table entry at one
                                                          operation a cycle
 Weight queue            4         weight                 at most one weight per table entry in the operation queue
-Window queue            32        term count, kind, end  windows dealt but not granted over a tile's window latency
-                                                         (about 350 cycles at one window per 16 cycles); full only
+Window queue            32        term count, kind,      windows dealt but not granted over a tile's window latency
+                                  end, tile              (about 350 cycles at one window per 16 cycles); full only
                                                          stops the dealer
 Flag queue              4         job flags              jobs ended by the decoder but not yet reported; full only
                                                          stops the decoder
@@ -316,7 +328,7 @@ of its input register.
 
 A reset abandons the job in progress. It empties every queue and buffer, clears
 the decoder's phase, counts and pending flags, the sum, the credits (back to
-8), the tile and grant pointers, and every stage valid. The valid bits of the
-histogram are not reset, because every job clears them with its JOB operation
-before any table read. An output beat waiting for ``m_axis_tready`` is
-withdrawn.
+8), the dealer's counts of dealt items and its tile order, and every stage
+valid. The valid bits of the histogram are not reset, because every job clears
+them with its JOB operation before any table read. An output beat waiting for
+``m_axis_tready`` is withdrawn.

@@ -117,8 +117,8 @@ module lku_collector
     logic                         head_end;
     logic                         head_table;
     logic [2:0]                   head_count;
+    logic [2:0]                   head_tile;
     logic                         head_granted;
-    logic [2:0]                   grant_pointer;
     logic [3:0]                   grant_latency;
     logic [4:0]                   outstanding;
     logic [$clog2(BUFFER_DEPTH):0] buffer_count;
@@ -133,8 +133,9 @@ module lku_collector
     assign head_end        = window_head[ENTRY_END];
     assign head_table      = window_head[ENTRY_TABLE];
     assign head_count      = window_head[2:0];
+    assign head_tile       = window_head[ENTRY_TILE +: 3];
 
-    assign grant_latency = 4'(LATENCY_BASE) + 4'(LATENCY_PER_COLUMN) * {2'b00, grant_pointer[2:1]};
+    assign grant_latency = 4'(LATENCY_BASE) + 4'(LATENCY_PER_COLUMN) * {2'b00, head_tile[2:1]};
     assign outstanding   = (pending_valid ? 5'(pending_count) + 5'd1 : 5'd0) + 5'(current_remaining);
     assign room_used     = 6'(buffer_count) + 6'(outstanding) + 6'(marker_write);
     assign grant_fits    = room_used + 6'(head_count) + 6'd1 <= 6'(BUFFER_DEPTH);
@@ -153,7 +154,6 @@ module lku_collector
             pending_valid     <= 1'b0;
             current_remaining <= '0;
             head_granted      <= 1'b0;
-            grant_pointer     <= '0;
             grant             <= '0;
             marker_write      <= 1'b0;
         end else begin
@@ -162,8 +162,7 @@ module lku_collector
             marker_write      <= send_marker;
             grant             <= '0;
             if (send_grant) begin
-                grant         <= TILES'(1) << grant_pointer;
-                grant_pointer <= grant_pointer + 3'd1;
+                grant <= TILES'(1) << head_tile;
             end
             if (send_grant && head_end) begin
                 head_granted <= 1'b1;

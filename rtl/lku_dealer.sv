@@ -106,12 +106,11 @@ module lku_dealer
     // ------------------------------------------------------------
     logic [3:0]       credit [TILES];
     logic [TILES-1:0] credit_available;
-    logic [2:0]       pointer;
+    logic [2:0]       window_tile;
     logic [2:0]       window_count;
     logic             window_table;
     logic             window_open;
     logic             closes_window;
-    logic             target_credit;
 
     always_comb begin
         for (int t = 0; t < TILES; t++) begin
@@ -121,7 +120,60 @@ module lku_dealer
 
     assign window_open   = window_count != 3'd0;
     assign closes_window = window_count == 3'(WINDOW_ROWS - 1) || head_last;
-    assign target_credit = credit_available[pointer];
+
+    // ------------------------------------------------------------
+    // Tile order
+    // ------------------------------------------------------------
+    // A tile is free once everything dealt to it has been released. Every
+    // window and challenge is released in one run of credit pulses, and runs
+    // of one tile are at least 79 cycles apart, so the start of a run retires
+    // one dealt item. New windows go to the free tile that became free first.
+    logic [TILES-1:0] return_previous;
+    logic [TILES-1:0] return_start;
+    logic [3:0]       outstanding [TILES];
+    logic [3:0]       outstanding_next [TILES];
+    logic [TILES-1:0] tile_free;
+    logic [TILES-1:0] tile_free_next;
+    logic [TILES-1:0] dealt;
+    logic             older [TILES][TILES];
+    logic [TILES-1:0] oldest_free;
+    logic [2:0]       oldest_tile;
+    logic             any_free;
+
+    assign return_start = credit_return & ~return_previous;
+
+    always_comb begin
+        for (int t = 0; t < TILES; t++) begin
+            outstanding_next[t] = outstanding[t] + 4'(dealt[t]) - 4'(return_start[t]);
+            tile_free_next[t]   = outstanding_next[t] == 4'd0;
+        end
+    end
+
+    // older[i][j], for i < j only: tile i became free before tile j, or in the same cycle
+    always_comb begin
+        oldest_free = tile_free;
+        for (int t = 0; t < TILES; t++) begin
+            for (int other = 0; other < TILES; other++) begin
+                if (other < t && tile_free[other] && older[other][t]) begin
+                    oldest_free[t] = 1'b0;
+                end
+                if (other > t && tile_free[other] && !older[t][other]) begin
+                    oldest_free[t] = 1'b0;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        oldest_tile = '0;
+        for (int t = 0; t < TILES; t++) begin
+            if (oldest_free[t]) begin
+                oldest_tile = 3'(t);
+            end
+        end
+    end
+
+    assign any_free = |tile_free;
 
     // ------------------------------------------------------------
     // Send decision
@@ -130,18 +182,23 @@ module lku_dealer
     logic             send_close;
     logic             skip_close;
     logic             send_load;
+    logic             target_ready;
+    logic [2:0]       target_tile;
     logic [TILES-1:0] tile_select;
     logic [TILES-1:0] row_valid_next;
 
-    assign send_beat  = head_is_beat && target_credit && (head_is_row || !weight_empty) && (window_ready || !closes_window);
-    assign send_close = head_is_close && window_open && target_credit && window_ready;
+    assign target_tile  = window_open ? window_tile : oldest_tile;
+    assign target_ready = window_open ? credit_available[window_tile] : any_free;
+
+    assign send_beat  = head_is_beat && target_ready && (head_is_row || !weight_empty) && (window_ready || !closes_window);
+    assign send_close = head_is_close && window_open && credit_available[window_tile] && window_ready;
     assign skip_close = head_is_close && !window_open && (window_ready || !head_end);
     assign send_load  = head_is_load && (&credit_available);
 
     assign operation_pop = send_beat || send_close || skip_close || send_load;
     assign weight_pop    = send_beat && head_is_table;
 
-    assign tile_select = TILES'(1) << pointer;
+    assign tile_select = TILES'(1) << target_tile;
 
     always_comb begin
         row_valid_next = '0;
@@ -152,6 +209,15 @@ module lku_dealer
         end
     end
 
+    always_comb begin
+        dealt = '0;
+        if (send_load) begin
+            dealt = '1;
+        end else if (send_beat && !window_open) begin
+            dealt = tile_select;
+        end
+    end
+
     // ------------------------------------------------------------
     // Window entry to the collector
     // ------------------------------------------------------------
@@ -159,6 +225,7 @@ module lku_dealer
 
     always_comb begin
         window_entry                   = '0;
+        window_entry[ENTRY_TILE +: 3]  = target_tile;
         window_entry[ENTRY_HAS_WINDOW] = !skip_close;
         window_entry[ENTRY_END]        = head_end;
         window_entry[ENTRY_TABLE]      = send_beat ? head_is_table : window_table;
@@ -192,7 +259,7 @@ module lku_dealer
     end
 
     // ------------------------------------------------------------
-    // Credit counters, window count and tile pointer
+    // Credit counters, tile order and window count
     // ------------------------------------------------------------
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -208,12 +275,43 @@ module lku_dealer
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            pointer      <= '0;
+            return_previous <= '0;
+            tile_free       <= '1;
+            for (int t = 0; t < TILES; t++) begin
+                outstanding[t] <= '0;
+            end
+        end else begin
+            return_previous <= credit_return;
+            tile_free       <= tile_free_next;
+            for (int t = 0; t < TILES; t++) begin
+                outstanding[t] <= outstanding_next[t];
+            end
+        end
+    end
+
+    // Tiles that become free in one cycle queue in tile order
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < TILES; i++) begin
+            for (int j = i + 1; j < TILES; j++) begin
+                if (!reset_n) begin
+                    older[i][j] <= 1'b1;
+                end else if (tile_free_next[j] && !tile_free[j]) begin
+                    older[i][j] <= 1'b1;
+                end else if (tile_free_next[i] && !tile_free[i]) begin
+                    older[i][j] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            window_tile  <= '0;
             window_count <= '0;
         end else if ((send_beat && closes_window) || send_close) begin
-            pointer      <= pointer + 3'd1;
             window_count <= '0;
         end else if (send_beat) begin
+            window_tile  <= target_tile;
             window_count <= window_count + 3'd1;
         end
     end

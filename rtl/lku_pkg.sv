@@ -58,7 +58,8 @@ package lku_pkg;
     // ------------------------------------------------------------
     // Window entry from dealer to collector
     // ------------------------------------------------------------
-    localparam int WINDOW_ENTRY_BITS = 6;
+    localparam int WINDOW_ENTRY_BITS = 9;
+    localparam int ENTRY_TILE        = 6;
     localparam int ENTRY_HAS_WINDOW  = 5;
     localparam int ENTRY_END         = 4;
     localparam int ENTRY_TABLE       = 3;
