@@ -70,6 +70,7 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 
 # rst_n is asynchronous to clk and enters through lku_reset_sync. The bound keeps its wire to the
-# synchronizer within one period, and a hold check against an asynchronous edge has no meaning.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+# synchronizer's clear pins within one period, and a hold check against an asynchronous edge has no
+# meaning. Every path on from the synchronizer starts at its flops and is timed as usual.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n] -to [get_pins {u_reset_sync.*/RESETN}]
 set_false_path -hold -from [get_ports rst_n]

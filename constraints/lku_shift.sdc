@@ -62,6 +62,7 @@ set_output_delay {*}$shift_edge -min 0 $stream_outputs
 set_input_delay {*}$shift_edge 0 [get_ports rst_n]
 
 # rst_n is asynchronous to clk and enters through lku_reset_sync. The bound keeps its wire to the
-# synchronizer within one core period, and a hold check against an asynchronous edge has no meaning.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+# synchronizer's clear pins within one core period, and a hold check against an asynchronous edge has
+# no meaning. Every path on from the synchronizer starts at its flops and is timed as usual.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n] -to [get_pins {u_reset_sync.*/RESETN}]
 set_false_path -hold -from [get_ports rst_n]

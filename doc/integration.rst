@@ -339,8 +339,10 @@ changes only while ``clk`` is held low, in the capture sequence of section 6.
 ``rst_n`` is active low. Its assertion reaches the reset synchronizer
 ``lku_reset_sync`` asynchronously and clears both of its stages at once. Its
 release passes the synchronizer's two stages on ``clk``, and the synchronized
-reset then reaches the top's logic directly and each tile through one
-register stage per tile column. Every other flop that needs a reset has a
+reset then reaches the top's logic through the head reset chain and each tile
+through one register stage per tile column. The stream handshakes are gated
+by the last register of the head chain, so no port depends on ``rst_n`` except
+through a register on ``clk``. Every other flop that needs a reset has a
 synchronous one. The following table gives what the chip must meet and what it sees,
 from the interface definition (section 8) and the constraints.
 
@@ -350,10 +352,14 @@ Item                                Value
 Minimum low time                    16 cycles of ``clk``, with the clock running
 Assertion and release               any time, asynchronous to ``clk``
 End of the internal reset           at most 32 cycles after ``rst_n`` rises
-Ports during reset                  ``s_axis_tready`` and ``m_axis_tvalid`` low, from the first
-                                    edge that samples ``rst_n`` low to the end of the internal
-                                    reset
-Wire from the pin                   at most 1,000 ps to the synchronizer, with no hold check
+Ports during reset                  ``s_axis_tready`` and ``m_axis_tvalid`` fall just after the
+                                    first rising edge after ``rst_n`` falls (the second if
+                                    ``rst_n`` falls within the synchronizer's clear-to-output
+                                    delay and setup time before it), and stay low to the end of
+                                    the internal reset; a transfer at that edge or an earlier one
+                                    is taken
+Wire from the pin                   at most 1,000 ps to the synchronizer's clear pins, with no
+                                    hold check
 ==================================  ==============================================================
 
 A reset abandons the job in progress, and no output beat from before it

@@ -284,12 +284,20 @@ before its next beat.
 ---------
 
 ``lku_reset_sync`` synchronizes ``rst_n`` in two flops with an asynchronous
-clear, the only such flops in the design. Its output closes both stream
-handshakes at once, feeds the column reset registers in the spine stages (one
-register per column, going east, each driving its tiles' ``rst_n``), and feeds
-a chain of six registers for the head logic. Every other flop has a
-synchronous reset. The head chain clears at the first clock edge and releases
-one stage per cycle.
+clear, the only such flops in the design. Its output feeds the column reset
+registers in the spine stages (one register per column, going east, each
+driving its tiles' ``rst_n``) and a chain of six registers for the head logic.
+Every other flop has a synchronous reset. The head chain clears at the first
+clock edge and releases one stage per cycle.
+
+The last register of the head chain is the head reset. It resets the decoder,
+the histogram, the dealer and the collector, and it also closes both stream
+handshakes (``s_axis_tready``, ``m_axis_tvalid`` and the decoder's and
+collector's views of them). No port therefore depends on ``rst_n`` except
+through a register on ``clk``. At the edge that loads the head reset low, the
+ports still show the handshakes of the cycle before and the head still takes
+those transfers. The ports close just after that edge, and the head is in
+reset from the next edge on.
 
 The following table gives the edges, counted from the first rising edge R1
 after ``rst_n`` rises, at which each part leaves reset.

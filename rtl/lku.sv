@@ -58,17 +58,20 @@ module lku
     assign head_reset_n = head_reset_stage_n[HEAD_RESET_STAGES-1];
 
     // ------------------------------------------------------------
-    // Stream handshakes, held off from the first cycle of a reset
+    // Stream handshakes, closed while the head is in reset
     // ------------------------------------------------------------
+    // The ports are gated by the head reset register and never by the
+    // synchronizer, whose output falls asynchronously. They close just after
+    // the edge that loads the reset, and the head takes a transfer at that edge.
     logic decoder_ready;
     logic decoder_valid;
     logic collector_valid;
     logic collector_ready;
 
-    assign s_axis_tready   = decoder_ready && reset_sync_n;
-    assign decoder_valid   = s_axis_tvalid && reset_sync_n;
-    assign m_axis_tvalid   = collector_valid && reset_sync_n;
-    assign collector_ready = m_axis_tready && reset_sync_n;
+    assign s_axis_tready   = decoder_ready && head_reset_n;
+    assign decoder_valid   = s_axis_tvalid && head_reset_n;
+    assign m_axis_tvalid   = collector_valid && head_reset_n;
+    assign collector_ready = m_axis_tready && head_reset_n;
 
     // ------------------------------------------------------------
     // Packet decoder
