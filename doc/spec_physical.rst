@@ -137,8 +137,9 @@ Arrival window, flat                   54.3 ps     n/a         72.2 ps
 ========
 
 ``rst_n`` is asserted asynchronously at ``lku_reset_sync`` and released after
-two clock edges. The synchronized reset reaches the top's logic directly and
-each tile's ``rst_n`` through one register stage per tile column, all on
+two clock edges. The synchronized reset reaches the top's logic through the head
+reset chain, whose last register also closes the stream handshakes, and each
+tile's ``rst_n`` through one register stage per tile column, all on
 free-running clocks. Every other flop that needs a reset has a synchronous one,
 because the library's scan flops have no asynchronous reset. The synchronized
 reset is ORed into every clock gate's enable, so that it reaches flops behind a
