@@ -273,6 +273,21 @@ package lku_stimulus_pkg;
       end
     endfunction
 
+    // The first queued row waits start_cycles, so that the tiles have loaded both challenges, and every later row
+    // one cycle, plus one more after every few rows. Rows then arrive at 2 + 1 / every cycles a row, just slower
+    // than the engine takes them.
+    function void throttle_rows(input int every, input int start_cycles);
+      int rows;
+
+      rows = 0;
+      foreach (queue[index]) begin
+        if (queue[index].packet[127:124] == KIND_ROW) begin
+          queue[index].gap = 16'(rows == 0 ? start_cycles : (rows % every == 0 ? 2 : 1));
+          rows++;
+        end
+      end
+    endfunction
+
     // ============================================================
     // Whole jobs
     // ============================================================

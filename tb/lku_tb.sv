@@ -20,9 +20,13 @@ module lku_tb;
   localparam int WORKLOAD_ROWS   = 2048;
   localparam int PEAK_FIRST_ROW  = 512;
   localparam int PEAK_LAST_ROW   = 1792;
+  localparam int CHAIN_FIRST_ROW = 512;
   localparam int IDLE_CYCLES     = 2000;
   localparam int STALL_CYCLES    = 1200;
   localparam int FULL_CHECK      = 300;
+
+  // +throttle_rows, the rate check's bad input
+  localparam int THROTTLE_START_CYCLES = 400;
 
   // first row sum of an idle engine, in cycles
   localparam int TILE_INPUT_CYCLES = 6;    // s_axis to the input register of tile 0
@@ -43,6 +47,7 @@ module lku_tb;
   string       test_name = "workload";
   int unsigned seed      = 1;
   string       run_name  = "test=workload";
+  int          throttle_rows = 0;
 
   // ============================================================
   // Device under test
@@ -79,11 +84,16 @@ module lku_tb;
   lku_reference reference;
 
   // clock generator
+  realtime rise_time = 0.0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     reference = new();
     forever begin
       #(period_ns / 2.0);
+      if (!clk) begin
+        rise_time = $realtime;
+      end
       clk = ~clk;
     end
   end
@@ -104,8 +114,6 @@ module lku_tb;
 
   // workload measurement
   int unsigned row_sum_beats       = 0;
-  longint      first_row_sum_cycle = 0;
-  longint      last_row_sum_cycle  = 0;
   longint      peak_start_cycle    = 0;
   longint      peak_end_cycle      = 0;
   realtime     peak_start_time     = 0.0;
@@ -115,6 +123,17 @@ module lku_tb;
   // first row sum from idle
   int          first_sum_rows        = 0;
   longint      first_challenge_cycle = -1;
+
+  // rate of one job
+  int unsigned status_beats    = 0;
+  logic        probing         = 1'b0;
+  int unsigned probe_rows      = 0;
+  int unsigned probe_row_sums  = 0;
+  longint      probe_row_start = 0;
+  longint      probe_row_end   = 0;
+  longint      probe_sum_start = 0;
+  longint      probe_sum_end   = 0;
+  int unsigned probe_last_row  = 0;
 
   task automatic fail(input string text);
     $display("BENCH FAIL %s: %s", run_name, text);
@@ -157,10 +176,6 @@ module lku_tb;
     // workload figures
     if (got[127:124] == BEAT_ROW_SUM) begin
       row_sum_beats++;
-      if (row_sum_beats == 1) begin
-        first_row_sum_cycle = cycle;
-      end
-      last_row_sum_cycle = cycle;
       if (row_sum_beats == PEAK_FIRST_ROW) begin
         peak_start_cycle = cycle;
         peak_start_time = $realtime;
@@ -172,6 +187,18 @@ module lku_tb;
     end
     if (got[127:124] == BEAT_STATUS) begin
       status_multipliers = got[15:12];
+      status_beats++;
+    end
+
+    // rate probe
+    if (probing && got[127:124] == BEAT_ROW_SUM) begin
+      probe_row_sums++;
+      if (probe_row_sums == CHAIN_FIRST_ROW) begin
+        probe_sum_start = cycle;
+      end
+      if (probe_row_sums == probe_last_row) begin
+        probe_sum_end = cycle;
+      end
     end
   endtask
 
@@ -201,6 +228,15 @@ module lku_tb;
 
     input_beats++;
     progress_cycle = cycle;
+    if (probing && s_axis_tdata[127:124] == KIND_ROW) begin
+      probe_rows++;
+      if (probe_rows == CHAIN_FIRST_ROW) begin
+        probe_row_start = cycle;
+      end
+      if (probe_rows == probe_last_row) begin
+        probe_row_end = cycle;
+      end
+    end
     if (first_sum_rows != 0 && first_challenge_cycle < 0
         && (s_axis_tdata[127:124] == KIND_CHAL_Z || s_axis_tdata[127:124] == KIND_CHAL_ALPHA)) begin
       first_challenge_cycle = cycle;
@@ -213,9 +249,13 @@ module lku_tb;
 
     if (!rst_n) begin
       if (!in_reset) begin
-        // A transfer at the edge that first samples the reset is still a transfer.
+        // A transfer at the edge that first samples the reset is still a transfer. The input beat taken there
+        // is abandoned with the rest of the job.
         if (powered_up) begin
           check_output_beat();
+          if (s_axis_tvalid && s_axis_tready) begin
+            input_beats++;
+          end
         end
         in_reset = 1'b1;
         output_waiting = 1'b0;
@@ -256,6 +296,17 @@ module lku_tb;
 
     if (cycle > CYCLE_LIMIT) begin
       fail($sformatf("run exceeded %0d cycles", CYCLE_LIMIT));
+    end
+  end
+
+  // Both handshake outputs must change only just after a rising edge of clk, which in a simulation without delays
+  // is the time of the edge. A change at any other time, such as one that follows rst_n in mid-cycle, can fall in
+  // the setup window of the host's flops.
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (powered_up && $realtime != rise_time) begin
+      fail($sformatf("s_axis_tready %0b, m_axis_tvalid %0b changed at %0.3f ns, %0.3f ns after a rising edge of %s",
+                     s_axis_tready, m_axis_tvalid, $realtime, $realtime - rise_time,
+                     rst_n ? "clk" : "clk, with rst_n low"));
     end
   end
 
@@ -425,17 +476,21 @@ module lku_tb;
     stimulus.send_rows(WORKLOAD_ROWS);
     stimulus.send_table();
     stimulus.intend('0, 1);
+    if (throttle_rows > 0) begin
+      stimulus.throttle_rows(throttle_rows, THROTTLE_START_CYCLES);
+    end
     drain();
 
-    // First to last ROW_SUM, over the rows minus one.
-    cycles_per_row = real'(last_row_sum_cycle - first_row_sum_cycle) / real'(WORKLOAD_ROWS - 1);
+    // The peak window spans 20 rounds of 64 rows once the tiles are full, so it holds whole periods of the
+    // pattern in which rows are taken. The job's first windows leave early and would flatter a whole-job span.
+    cycles_per_row = real'(peak_end_cycle - peak_start_cycle) / real'(PEAK_LAST_ROW - PEAK_FIRST_ROW);
     $display("FIGURE cycles_per_row %0.4f", cycles_per_row);
     $display("FIGURE tile_multipliers %0d", status_multipliers);
     $display("FIGURE peak_start_ns %0.3f", peak_start_time);
     $display("FIGURE peak_end_ns %0.3f", peak_end_time);
 
     // Derived from the row rate in the peak window and the schedule's multiply count, not measured inside the design.
-    peak_rows_per_cycle = real'(PEAK_LAST_ROW - PEAK_FIRST_ROW) / real'(peak_end_cycle - peak_start_cycle);
+    peak_rows_per_cycle = 1.0 / cycles_per_row;
     issue_share = WINDOW_MULTIPLIES / WINDOW_ROWS * peak_rows_per_cycle / (TILES * real'(status_multipliers));
     $display("FIGURE multiplier_issue_share %0.4f", issue_share);
 
@@ -564,9 +619,67 @@ module lku_tb;
     return period_ns * real'(percent) / 100.0;
   endfunction
 
+  // rst_n falls offset_ns after a rising edge, in a cycle with a row offered into a ready s_axis and a ROW_SUM
+  // waiting for a ready m_axis. Both ports must hold until the next edge, which transfers on both streams, and
+  // fall just after it. The stimulus is flushed only after that edge so that the row stays offered.
+  task automatic mid_cycle_reset(input real offset_ns);
+    int unsigned outputs_before;
+    int waited;
+
+    stimulus.gap_percent = 0;
+    ready_percent = 100;
+    stimulus.clean_job(600, 32, '0);
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      #(offset_ns);
+      if (s_axis_tvalid && s_axis_tready && m_axis_tvalid && m_axis_tready
+          && s_axis_tdata[127:124] == KIND_ROW && m_axis_tdata[127:124] == BEAT_ROW_SUM) begin
+        break;
+      end
+      waited++;
+      if (waited > WATCHDOG_CYCLES) begin
+        fail($sformatf("no cycle with a transfer due on both streams after %0d cycles", WATCHDOG_CYCLES));
+      end
+    end
+
+    outputs_before = output_beats;
+    rst_n = 1'b0;
+    stop_traffic = 1'b1;
+    @(posedge clk);
+    if (!(s_axis_tready && m_axis_tvalid)) begin
+      fail($sformatf("rst_n fell %0.3f ns after an edge: s_axis_tready %0b, m_axis_tvalid %0b at the next, both were 1",
+                     offset_ns, s_axis_tready, m_axis_tvalid));
+    end
+
+    @(negedge clk);
+    flush_stimulus();
+    if (output_beats != outputs_before + 1) begin
+      fail($sformatf("rst_n fell %0.3f ns after an edge: %0d output beats counted at the next, 1 expected",
+                     offset_ns, output_beats - outputs_before));
+    end
+    if (s_axis_tready || m_axis_tvalid) begin
+      fail($sformatf("rst_n fell %0.3f ns after an edge: s_axis_tready %0b, m_axis_tvalid %0b after the next",
+                     offset_ns, s_axis_tready, m_axis_tvalid));
+    end
+
+    repeat (RESET_CYCLES - 1) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_reset_end();
+  endtask
+
   task automatic test_resets();
     int unsigned start;
     int waited;
+
+    // rst_n falling in mid-cycle
+    mid_cycle_reset(0.30 * period_ns);
+    checked_job();
+    mid_cycle_reset(0.99 * period_ns);
+    checked_job();
 
     // alone, engine idle
     checked_job();
@@ -733,12 +846,63 @@ module lku_tb;
   // ============================================================
   // Jobs
   // ============================================================
-  task automatic test_jobs();
+  // Three short jobs back to back, then a long job whose JOB is offered in the cycle after the third STATUS is
+  // taken. Some chains leave the tiles' periods out of step, so the rate of the long job is taken between rows at
+  // the same phase of the pattern of 64 rows in 128 cycles, on both streams. last_row - CHAIN_FIRST_ROW must be a
+  // multiple of 64.
+  task automatic chain_rate(input int rows [3], input int sizes [3], input int long_rows, input int last_row);
+    int unsigned statuses;
+    int span;
+    real rows_in_rate;
+    real sums_out_rate;
+
     stimulus.gap_percent = 0;
     ready_percent = 100;
+    statuses = status_beats;
+    for (int job = 0; job < 3; job++) begin
+      stimulus.clean_job(rows[job], sizes[job], '0);
+    end
+    wait (status_beats == statuses + 3);
 
+    probing = 1'b1;
+    probe_rows = 0;
+    probe_row_sums = 0;
+    probe_row_start = 0;
+    probe_row_end = 0;
+    probe_sum_start = 0;
+    probe_sum_end = 0;
+    probe_last_row = last_row;
+    stimulus.clean_job(long_rows, 8, '0);
+    drain();
+    probing = 1'b0;
+
+    span = last_row - CHAIN_FIRST_ROW;
+    rows_in_rate = real'(probe_row_end - probe_row_start) / real'(span);
+    sums_out_rate = real'(probe_sum_end - probe_sum_start) / real'(span);
+    $display("after jobs %0d/%0d, %0d/%0d, %0d/%0d: rows %0d to %0d taken at %0.4f cycles a row, ROW_SUMs at %0.4f",
+             rows[0], sizes[0], rows[1], sizes[1], rows[2], sizes[2], CHAIN_FIRST_ROW, last_row, rows_in_rate,
+             sums_out_rate);
+    if (probe_row_end - probe_row_start > 2 * span || probe_sum_end - probe_sum_start > 2 * span) begin
+      fail($sformatf("job of %0d rows after jobs %0d/%0d, %0d/%0d, %0d/%0d: %0.4f cycles a row in, %0.4f out, over 2.0",
+                     long_rows, rows[0], sizes[0], rows[1], sizes[1], rows[2], sizes[2], rows_in_rate,
+                     sums_out_rate));
+    end
+  endtask
+
+  // The first chain starts from the power-up reset. Its 48 windows and the long job's 376 leave the tile pointer
+  // at 0, as the first ROW_SUM check of the job sequence needs.
+  task automatic test_jobs();
+    chain_rate('{22, 38, 1}, '{32, 256, 22}, 3000, 2816);
+    wait_cycles(300);
+
+    stimulus.gap_percent = 0;
+    ready_percent = 100;
     expect_first_sum(8);
     stimulus.job_sequence();
+    drain();
+
+    reset_engine(0.0);
+    chain_rate('{18, 29, 11}, '{19, 12, 3}, 1024, 960);
   endtask
 
   // ============================================================
@@ -751,6 +915,7 @@ module lku_tb;
     seeded = $value$plusargs("seed=%d", seed);
     run_name = seeded ? $sformatf("test=%s,seed=%0d", test_name, seed) : $sformatf("test=%s", test_name);
     void'($urandom(seed));
+    void'($value$plusargs("throttle_rows=%d", throttle_rows));
     stimulus = new();
 
     // power-up reset
