@@ -15,7 +15,7 @@ SIMULATION_JOBS  ?= 4
 
 SIMULATION_PYTHON = env TMPDIR=/tmp python3
 
-.PHONY: scan-shift scan-shift-bad-input reset-x reset-x-bad-input
+.PHONY: scan-shift scan-shift-bad-input reset-x reset-x-bad-input rate-bad-input
 
 # ------------------------------------------------------------
 # Scan shift through every chain
@@ -42,6 +42,13 @@ reset-x:
 reset-x-bad-input:
 	env TMPDIR=/tmp RESET_TEST_WORK=$(SIMULATION_WORK)/reset_bad_input \
 	  bash $(SIMULATION_ROOT)/tests/reset/run_bad_input.sh
+
+# ------------------------------------------------------------
+# Row rate against a throttled host
+# ------------------------------------------------------------
+rate-bad-input:
+	env TMPDIR=/tmp BENCH_TEST_WORK=$(SIMULATION_WORK)/rate_bad_input BENCH_TEST_JOBS=$(SIMULATION_JOBS) \
+	  bash $(SIMULATION_ROOT)/tests/bench/run_rate_bad_input.sh
 
 # ------------------------------------------------------------
 # Scan capture through the clock gates
