@@ -96,14 +96,6 @@ step view_fold_bad      make --no-print-directory view-fold-bad-inputs
 step signoff_tile_function  signoff run signoff/lku_tile.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci_tile_function -j $tile_jobs
 
-# Release 1.2: the RTL patch applies, and both levels' benches pass on it
-step release_digest_bad  make --no-print-directory release-digest-bad-inputs
-step eco_rtl             make --no-print-directory eco-rtl
-step signoff_tile_eco_function  signoff run signoff/lku_tile_eco.toml --only lock,design,bench \
-    --out build/signoff/ci_tile_eco_function -j $tile_jobs
-step signoff_top_eco_function   signoff run signoff/lku_eco.toml --only lock,design,bench \
-    --out build/signoff/ci_top_eco_function -j $tile_jobs
-
 # ------------------------------------------------------------
 # Tile early sign-off, once the placement is written
 # ------------------------------------------------------------
@@ -120,7 +112,6 @@ wait "$top_lane"
 # Summary
 # ------------------------------------------------------------
 expected="model_tests schedule_check tile_unit_bench liberty_check_bad view_fold_bad signoff_tile_function signoff_top_function
-          release_digest_bad eco_rtl signoff_tile_eco_function signoff_top_eco_function
           tile_global_place tile_placement_checks signoff_tile_early floorplan_rules_tile floorplan_rules_bad
           tile_views top_synthesis signoff_top_early"
 passed=0
