@@ -46,22 +46,27 @@ reset-x-bad-input:
 # ------------------------------------------------------------
 # Scan capture through the clock gates
 # ------------------------------------------------------------
-# Release 1.1's gates take test_mode as their test enable, so every gate
-# is open in capture; that run passes only when the test fails there.
-CAPTURE_TILE_NETLIST     ?= $(TILE_NETLIST)
-CAPTURE_TOP_NETLIST      ?= $(TOP_NETLIST)
-RELEASE_1_1_TILE_NETLIST ?= build/tile/results/asap7/lku_tile/eco/6_final.v
-RELEASE_1_1_TOP_NETLIST  ?= build/top/results/asap7/lku/eco/6_final.v
+# The bad input is a copy of the same netlists with every clock gate's test
+# enable moved back to test_mode, which holds every gate open in capture.
+# The bad-input run passes only when the test fails on that copy.
+CAPTURE_TILE_NETLIST ?= $(TILE_NETLIST)
+CAPTURE_TOP_NETLIST  ?= $(TOP_NETLIST)
+CAPTURE_BAD_WORK      = $(SIMULATION_WORK)/capture_bad_input
 
-.PHONY: capture-test capture-test-release-1.1
+.PHONY: capture-test capture-test-bad-input
 
 capture-test:
 	$(SIMULATION_PYTHON) $(SIMULATION_ROOT)/tb/capture/capture_test.py --tile-netlist $(CAPTURE_TILE_NETLIST) \
 	  --top-netlist $(CAPTURE_TOP_NETLIST) --platform $(FLOW_HOME)/platforms/asap7 \
 	  --max-length $(SCAN_MAX_LENGTH) --jobs $(SIMULATION_JOBS) --work $(SIMULATION_WORK)/capture
 
-capture-test-release-1.1:
-	$(SIMULATION_PYTHON) $(SIMULATION_ROOT)/tb/capture/capture_test.py --tile-netlist $(RELEASE_1_1_TILE_NETLIST) \
-	  --top-netlist $(RELEASE_1_1_TOP_NETLIST) --platform $(FLOW_HOME)/platforms/asap7 \
+capture-test-bad-input:
+	mkdir -p $(CAPTURE_BAD_WORK)
+	$(SIMULATION_PYTHON) $(SIMULATION_ROOT)/tests/capture/make_bad_netlist.py --netlist $(CAPTURE_TILE_NETLIST) \
+	  --module lku_tile --out $(CAPTURE_BAD_WORK)/lku_tile.v
+	$(SIMULATION_PYTHON) $(SIMULATION_ROOT)/tests/capture/make_bad_netlist.py --netlist $(CAPTURE_TOP_NETLIST) \
+	  --module lku --out $(CAPTURE_BAD_WORK)/lku.v
+	$(SIMULATION_PYTHON) $(SIMULATION_ROOT)/tb/capture/capture_test.py --tile-netlist $(CAPTURE_BAD_WORK)/lku_tile.v \
+	  --top-netlist $(CAPTURE_BAD_WORK)/lku.v --platform $(FLOW_HOME)/platforms/asap7 \
 	  --max-length $(SCAN_MAX_LENGTH) --jobs $(SIMULATION_JOBS) --expect-undetected \
-	  --name capture-test-release-1.1 --work $(SIMULATION_WORK)/capture_release_1_1
+	  --name capture-test-bad-input --work $(CAPTURE_BAD_WORK)/run
