@@ -11,7 +11,6 @@ include flow/top/top.mk
 include scripts/simulation.mk
 include scripts/timing.mk
 include scripts/power.mk
-include eco/eco.mk
 
 TILE_DB_GP   = build/tile_ci/results/asap7/lku_tile/base/3_3_place_gp.odb
 TILE_DB_PL   = build/tile/results/asap7/lku_tile/base/3_place.odb

@@ -1,10 +1,13 @@
 # ============================================================
 # eco.mk  Release 1.2: metal-only ECO on release 1.1's layouts
 # ============================================================
-# rtl/, constraints/ and flow/ build release 1.1's layouts unchanged (make
-# tile-final, top-final). Release 1.2 changes the RTL by a patch applied to
-# a copy, and the layouts by a scripted metal-only ECO on release 1.1's
-# routed databases; its files are all under build/eco.
+# Retired, and not included by the Makefile. Release 1.2's patch is now
+# part of rtl/, and both levels are built again from synthesis. These
+# targets ran with the Makefile, rtl/ and flow/ of commit 25f91cc, where
+# rtl/, constraints/ and flow/ built release 1.1's layouts unchanged (make
+# tile-final, top-final). There the RTL change was a patch applied to a
+# copy, and the layouts changed by a scripted metal-only ECO on release
+# 1.1's routed databases, with every file under build/eco.
 
 ECO_WORK          = $(ROOT)/build/eco
 ECO_SRC           = $(ECO_WORK)/src

@@ -92,6 +92,14 @@ lef  = "$tile_views/lku_tile.lef"
 gds  = "build/tile/results/asap7/lku_tile/eco/6_final.gds"
 lib  = { slow = "$tile_views/lku_tile_ss.lib", typical = "$tile_views/lku_tile_tt.lib", fast = "$tile_views/lku_tile_ff.lib" }
 
+# The top is placed and routed on the committed LEF of release 1.1's tile,
+# whose master its database keeps, and is then timed and merged with the
+# new tile. Its outline and pins must therefore be the ones the new tile's
+# own LEF gives.
+[[rebuilt]]
+committed = "eco/release-1.1/lku_tile/lku_tile.lef"
+built     = "$tile_views/lku_tile.lef"
+
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------

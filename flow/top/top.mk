@@ -18,7 +18,7 @@ TOP_ORFS         = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) 
                    DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
                    TILE_ABSTRACT=$(TILE_ABSTRACT)
 
-.PHONY: top-synth top-floorplan top-place top-report top-route-trial top-cts top-grt top-route top-final top-eco top-merge \
+.PHONY: top-synth top-floorplan top-place top-report top-route-trial top-cts top-grt top-route top-final top-eco top-eco-routed top-merge \
         top-clean top-clean-synth top-clean-floorplan top-clean-place
 
 # ------------------------------------------------------------
@@ -106,9 +106,8 @@ TOP_ECO_PASS2  = $(TOP_ECO_COMMON) ECO_SLEW_MARGIN=1 ECO_HOLD_MARGIN=2
 top-final: top-eco
 	$(TOP_MERGE)
 
-# The tile's GDS is read only here, so that make signoff can run the top's
-# ECO before the tile's layout has ended.
-top-eco: top-route
+# Two ECO passes, then the GDS with the tile's cell left empty for the merge
+define top_eco_steps
 	mkdir -p $(TOP_FINAL)
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(TOP_RESULTS) $(TOP_ECO_PASS1)
@@ -117,6 +116,21 @@ top-eco: top-route
 	  ECO_SOURCE=$(TOP_FINAL) $(TOP_ECO_PASS2)
 	$(TOP_ECO) do-6_report
 	$(TOP_ECO) do-gds
+endef
+
+top-eco: top-route
+	$(top_eco_steps)
+
+# The ECO alone, on the routed database as it stands. make signoff routes the
+# top on the committed tile views of release 1.1 and runs the ECO on the new
+# tile's views. Given a LEF newer than the floorplan, top-eco's prerequisites
+# would build the top again from its floorplan.
+# The ECO times the tiles with the Liberty views under TILE_ABSTRACT, but
+# keeps the tile master that the routed database holds, which the floorplan
+# read from the committed LEF. The top's sign-off (check rebuilt) fails when
+# the new tile's LEF differs from that one.
+top-eco-routed:
+	$(top_eco_steps)
 
 TOP_MERGE = $${PYTHON_EXE:-python3} $(TOP_DIR)/merge_tile_gds.py $(TOP_FINAL)/6_1_merged.gds \
 	  $(TILE_ROOT_GDS) $(TOP_FINAL)/6_final.gds
