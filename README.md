@@ -209,65 +209,86 @@ and 4 threads); a fresh clone of 1f05c22 with an empty HOME took 12.5
 minutes (CI dry run 10, [runs/README.md](runs/README.md): 15 passed). The top's mutant
 proofs need about 21 GB of free memory.
 
-The full sign-off of release 1.2, from a clean checkout, took 350 minutes
-on 15 cores with 47 GB of memory in its first clean run (commit 1f7eed3,
-[runs/release-1.2.rst](runs/release-1.2.rst), section 2, with the run's
-critical path), unattended. The clone must lie beside the project's locked limits, as the
-working checkout does, or the sign-off finds none to compare:
+The full sign-off builds both levels from `rtl/` through synthesis, layout
+and GDS, and signs them off, in one unattended run of one commit from a
+clean checkout, within 15 cores and 47 GB. The clone must lie beside the
+project's locked limits, as the working checkout does, or the sign-off
+finds none to compare:
 
     SIGNOFF_RELEASE=1 make signoff
 
-`rtl/`, `constraints/` and `flow/` are release 1.1's, so the run first
-rebuilds release 1.1's layouts: the tile to GDS with its hold ECO, and the
-top on the committed copies of release 1.1's tile views
-(`eco/release-1.1/lku_tile`) to global route and detailed route, the two
-detailed routes side by side, then the top's ECO in two passes and the
-merge with the tile's GDS. `make eco-release-check` then compares both GDS
-with release 1.1's SHA-256 digests, at the write time that release 1.1's
-files carry. The ECO runs at each level (`make eco-tile`, `make eco-top`)
-on the patched RTL's netlists (`make eco-rtl` applies
-`eco/scan_en_gates.patch` to a copy, and `make eco-tile-synth` and
-`eco-top-synth` synthesize it for equivalence). Each level's sign-off of
-the ECO (`signoff/lku_tile_eco.toml`, `signoff/lku_eco.toml`, with a
-`[frozen]` table whose start is the rebuilt release 1.1 database) runs
-first with `--record` on the checks that give the recorded figures, which
-writes them to `runs/signoff.csv`, and then with the release bars; the
-top's release sign-off reads the tile's (check `levels`). Beside them run
-the idle power runs, the views of release 1.2 (`build/eco/views/`), the
-capture test at both levels and on release 1.1's netlists, and the checks
-that read only the final databases and netlists (`reset-x`, `scan-shift`,
-`slvt-share`, the floorplan and scan rules); then the top's seven flat
-sessions, three at a time, and the verdicts that read both levels'
-sign-off outputs: `flat-timing`, `clock-window`, `power-check` and
-`lku-liberty-check`. `make eco-check-NAME` runs the target NAME on release
-1.2's files. Memory is shared by a ledger of each large step's measured
-peak (`scripts/memory_slot.py`, 46 GB in all; the detailed routes and the
-top's ECO peak at 18 to 36 GB), so nothing outside the run needs to hold or
-start a step. With `SIGNOFF_RELEASE=1` both levels' sign-offs run with the
-release bars; without it they run with the normal bars and without the
+The tile is built to GDS with its hold ECO (`make tile-final`), and its
+views are written from the final database (`make tile-views`). The top does
+not wait for them. Its placement, clock tree, global route and detailed
+route are built on the committed copies of release 1.1's tile views
+(`eco/release-1.1/lku_tile`). The tile's floorplan scripts size its
+outline from the scan netlist's cell area and place its pins on that
+outline, and the current RTL gives release 1.1's outline of 166.32 x
+132.84 um (49.6% at the start). About 26 um2 more cell area would move it
+one step. The top's configuration holds that committed LEF
+against the new tile's (check `rebuilt`, run as the step `tile_lef` as soon
+as the tile's views exist), and the top's timing ECO in two passes (`make
+top-eco-routed`) runs only when the two are equal. The ECO times the tiles
+with their new Liberty views, while the top's database keeps the tile
+master that it was placed with. `make top-merge` then draws the new tile's
+GDS into the top's. Each level's sign-off runs first with `--record` on the
+checks that give the recorded figures, which writes them to
+`runs/signoff.csv`, and then with the release bars. The top's runs read the
+tile's release report (check `levels`). Beside them run the idle power
+runs, the views of both levels, the capture test with its bad input, and
+the checks that read only the final databases and netlists (`reset-x`,
+`scan-shift`, `slvt-share`, the floorplan and scan rules). The top's seven
+flat sessions follow, three at a time, and then the verdicts that read both
+levels' sign-off outputs (`flat-timing`, `clock-window`, `power-check`,
+`tile-liberty-check` and `lku-liberty-check`). Memory is shared by a ledger
+of each large step's measured peak (`scripts/memory_slot.py`, 46 GB in
+all), so nothing outside the run needs to hold or start a step. The two
+detailed routes run side by side, and the top's ECO (36 GB) runs with small
+steps only. With `SIGNOFF_RELEASE=1` both levels' sign-offs run with the
+release bars, and without it they run with the normal bars and without the
 recording runs. Each step's log is in `build/signoff_run/`, and the last
-line gives the count of passed and failed steps. Every check that the
-project writes has a bad-input test (`make timing-bad-inputs`,
-`power-check-bad-inputs`, `slvt-share-bad-inputs`,
+line gives the count of passed and failed steps and the minutes taken.
+
+This schedule has not yet run end to end. From the step times of the last
+clean run it should take about six hours, and its longest path is the
+tile's layout (about 126 minutes), the tile's views, the top's ECO (about
+108 minutes), the tile's release run, the top's recording and release runs
+and the flat sessions.
+
+Every check that the project writes has a bad-input test (`make
+timing-bad-inputs`, `power-check-bad-inputs`, `slvt-share-bad-inputs`,
 `scan-shift-bad-input`, `reset-x-bad-input`, `floorplan-check-bad-inputs`,
-`liberty-check-bad-inputs`, `release-digest-bad-inputs`,
-`eco-timing-bad-input`, and `capture-test-release-1.1`, where the capture
-test must fail), and so has the view writer (`view-fold-bad-inputs`).
+`liberty-check-bad-inputs`, and `capture-test-bad-input`, which runs the
+capture test on a copy of the final netlists whose clock gates take their
+test enable from `test_mode` again and passes only when the test fails),
+and so has the view writer (`view-fold-bad-inputs`).
+
+Release 1.2 was first prepared as a metal-only ECO on release 1.1's
+layouts. That route is retired, because the patch is now part of `rtl/`.
+Its files stay in the tree: the patch and `eco/eco.mk`, the stage in
+`flow/eco/`, the configurations `signoff/lku_tile_eco.toml` and
+`signoff/lku_eco.toml` with `designs/lku_tile_eco.json` and
+`designs/lku_eco.json`, and the rebuild of release 1.1 with its GDS digest
+check. Neither `make signoff` nor `make ci` runs them. The Makefile no
+longer includes `eco/eco.mk`, so its targets (`eco-*`,
+`release-digest-bad-inputs`, `eco-timing-bad-input`) are retired with it,
+as is `capture-test-release-1.1`, which read release 1.1's rebuilt
+netlists. Commit 25f91cc is the last at which they ran, and they run from
+a checkout of that commit.
 
 The hand-off views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF of
 each corner, the flow's SDC and a stand-alone hand-off SDC for each mode,
-and the mean flop arrival at each corner) of release 1.2 go to
-`build/eco/views/`, and those of release 1.1's rebuilt layouts to
-`build/views/` (the tile's); the integration notes
+and the mean flop arrival at each corner) of both levels go to
+`build/views/`. The integration notes
 ([doc/integration.rst](doc/integration.rst)) say how to use them. `make
-signoff` writes them; by hand, `make eco-tile-views eco-top-views` writes
-release 1.2's from the ECO's final databases and `make
-eco-check-view-parasitics` adds each corner's SPEF from the sign-offs.
-`make eco-check-views-list` writes the list of release 1.2's views with
-sizes and digests to `runs/views-list.txt` (release 1.1's are in
-[runs/views-list-1.1.txt](runs/views-list-1.1.txt)):
+signoff` writes them, and also the list of the views with sizes and
+digests in `runs/views-list.txt` (release 1.1's are in
+[runs/views-list-1.1.txt](runs/views-list-1.1.txt)). By hand, `make
+tile-views top-views` writes them from the final databases, `make
+view-parasitics` adds each corner's SPEF from the sign-offs, and `make
+views-list` writes the list:
 
-    make eco-tile-views eco-top-views eco-check-view-parasitics eco-check-views-list
+    make tile-views top-views view-parasitics views-list
 
 The top is timed with the tile's Liberty views, and the chip with the top's.
 Each view is written from OpenSTA's `write_timing_model` and the port timing
@@ -285,7 +306,7 @@ pessimistic on any bit (the integration notes, section 1.1).
 signoff`.
 
 The layout pictures in `runs/` are generated from both levels' final
-databases (release 1.1's; `make eco-check-pictures` draws release 1.2's):
+databases (those in `runs/` are release 1.1's):
 
     make pictures
 
