@@ -206,8 +206,8 @@ and what became of them.
    * - C6
      - With ``test_mode`` on every gate's test enable, the gates are open in every capture cycle, so faults on the enable logic (reset term, stall, enables) cannot be detected by scan
      - minor
-     - Release 1.2, a metal-only ECO on release 1.1's layouts, connects every gate's test enable to ``scan_en`` at both levels, so the gates open in shift only and follow their own enables in capture. ``test_mode`` keeps its pins and is read by no logic
-     - ``make capture-test`` at both levels on the final netlists, and ``make capture-test-release-1.1`` on release 1.1's netlists, where the faults must go undetected. In the clean run of commit 1f7eed3: release 1.2's tile 5 of 7 faults detected (2 proved redundant), top 20 of 20; release 1.1's 0 of 7 and 0 of 20. Open until release 1.2's layouts sign off (routing faults of the ECO)
+     - Every gate's test enable comes from ``scan_en`` at both levels in the RTL, so the gates open in shift only and follow their own enables in capture. Both levels are laid out again from that RTL. ``test_mode`` keeps its pins and is read by no logic
+     - ``make capture-test`` at both levels on the final netlists, and ``make capture-test-bad-input`` on copies with the test enables moved back to ``test_mode``, where the faults must go undetected. In the clean run of commit 1f7eed3 (release 1.1's layouts with the enables moved by a metal-only ECO): tile 5 of 7 faults detected (2 proved redundant), top 20 of 20; on release 1.1's netlists 0 of 7 and 0 of 20. Open until the new layouts sign off in one clean run
    * - C7
      - No clock slew limit was stated for the gates, and the top's gates were the smallest cell (up to 568 ps of transition into 40 fF)
      - minor

@@ -32,13 +32,9 @@ parasitics from the level's sign-off. ``make signoff`` runs both. The chip
 needs the top's views. The tile's views serve a timing run through the top's
 netlist, in which the eight tiles are instances of ``lku_tile``. The
 following table lists the views of each level, with NAME for ``lku`` or
-``lku_tile``. Release 1.2's views are the same files, written by ``make
-eco-tile-views`` and ``make eco-top-views`` from the metal-only ECO's final
-databases into ``build/eco/views/lku/`` and ``build/eco/views/lku_tile/``
-(``make signoff`` runs both); release 1.2 is not yet signed off, and
-``make eco-check-views-list`` writes its list to ``runs/views-list.txt``.
-``runs/views-list-1.1.txt`` lists release 1.1's files with their sizes and
-digests, and the commit that built them.
+``lku_tile``. ``make views-list`` writes the list of the views with their
+sizes and digests to ``runs/views-list.txt``, and ``runs/views-list-1.1.txt``
+lists release 1.1's files and the commit that built them.
 
 ==============================  ==========================================================
 File                            Contents
@@ -419,8 +415,9 @@ sequence with patterns that close every gate, forcing one fault at a time (a
 gate's enable pin stuck at 1, or a pin where the reset enters an enable stuck
 at the value that opens the gate), and counts a fault as detected when the
 unloaded bits differ from those of the capture without it.
-``make capture-test-release-1.1`` runs the same test on release 1.1's
-netlists, where every fault must go undetected.
+``make capture-test-bad-input`` runs the same test on copies of the final
+netlists in which every gate's test enable is moved back to ``test_mode``,
+as in release 1.1, where every fault must go undetected.
 
 7. Power
 ========
