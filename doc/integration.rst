@@ -7,7 +7,7 @@ Tahr-LKU integration notes
 ==========================
 
 Tahr-LKU is handed to chip integration as one hard block, ``lku``, of
-738.288 x 278.1 um in ASAP7. It has one clock, one supply pair, and two
+739.476 x 278.1 um in ASAP7. It has one clock, one supply pair, and two
 128-bit AXI4-Stream ports toward the host fabric. It holds eight hardened
 tiles (``lku_tile``) in two mirrored rows, the top level's logic in the
 spine between them and in the west head, the histogram's register file, and
@@ -215,7 +215,7 @@ Pins                                             Edge    Layer       Position (u
 ``s_axis_tready``
 ``m_axis_tdata[0:127]``                          west    M6, M4      y = 139.408 to 146.412
 ``scan_out[0:20]``                               west    M4, M6      y = 147.276 to 148.368
-``clk``                                          north   M7          x = 388.816
+``clk``                                          north   M7          x = 391.504
 ``scan_in``, ``scan_out`` bits 21 to 280,        north,  M5          section 2.2
 301 to 320                                       south
 ``scan_in``, ``scan_out`` bits 281 to 300,       east    M4          section 2.2
@@ -425,7 +425,7 @@ as in release 1.1, where every fault must go undetected.
 The block has one supply pair, VDD and VSS, and no other domain. It is fed
 only through its own bumps: 19 by 7 at 40 um, a checkerboard with VDD where
 i + j is even, 67 VDD and 66 VSS. The first bump's centre, a VDD bump, is at
-(9.144, 19.05) um from the block's origin. Each 16 um pad lands on three M9
+(9.738, 19.05) um from the block's origin. Each 16 um pad lands on three M9
 straps of its own net, and sign-off feeds each bump at 21 points along them,
 as ``signoff/lku_bumps.toml`` lists. The bump map and the grid below it are
 given in the specification, section 9. Each of the four blocks must be

@@ -61,7 +61,7 @@ The engine has one clock input. In functional mode it carries the core clock,
 replaces it with the shift clock, ``shift_clk``, at 10.0 ns. The two are never
 present together.
 
-The clock pin is on the north edge of the block, 388.816 um from its west
+The clock pin is on the north edge of the block, 391.504 um from its west
 edge, on M7. The stream, reset and test ports are on the west edge
 (specification, section 8.2). Inside the block, the clock reaches every
 flop at most 600 ps after the pin at SS, and all flops lie within a window of

@@ -53,13 +53,13 @@ Item                           Value
 Spine                          11.88 um (280 signals at 65% of 433 M4 and M6 tracks)
 Channels between tiles         10.512 um
 Column step                    176.832 um
-Head                           41.472 um, for 3,774 um2 of cells
-Die                            738.288 x 278.1 um
+Head                           42.624 um, for 3,909 um2 of cells
+Die                            739.476 x 278.1 um
 Bumps                          19 x 7 at 40 um, 67 VDD and 66 VSS
 =============================  =====================================================
 
 The stream ports are on the west edge at the spine. The clock port is on the
-north edge in the channel between columns 1 and 2, at x = 388.816 um on M7,
+north edge in the channel between columns 1 and 2, at x = 391.504 um on M7,
 so that the clock trunk is about 404 um long at its longest (section 5).
 The top's own scan ports
 are on the west edge beside them. Each tile's scan ports are on the die edge
@@ -115,7 +115,7 @@ following table gives the bump map, in die coordinates.
 Item                        Value
 ==========================  ===================================================
 Array                       19 columns by 7 rows at 40 um
-First and last centre       (9.144, 19.05) and (729.144, 259.05) um
+First and last centre       (9.738, 19.05) and (729.738, 259.05) um
 Nets                        VDD where i + j is even (column i from the west,
                             row j from the south, from 0), 67 VDD and 66 VSS
 Pad                         16 um square, on the M9 straps of its net
@@ -256,9 +256,9 @@ Power at the workload          348 mW: eight tiles at 40 mW, the top's logic at
 Supply                         0.70 V
 Current                        497 mA
 Current a bump                 7.53 mA, over the 66 bumps of the smaller net
-Share of a bump                disc of radius 31.47 um (738.288 x 278.1 um over 66)
+Share of a bump                disc of radius 31.49 um (739.476 x 278.1 um over 66)
 Pad                            disc of radius 9.03 um (16 um square)
-Spreading factor               (ln(31.47 / 9.03) - 1/2) / 2 pi = 0.119
+Spreading factor               (ln(31.49 / 9.03) - 1/2) / 2 pi = 0.119
 Mesh's share of the drop       half of 1.0% of 0.70 V = 3.5 mV
 Sheet resistance needed        3.5 mV / (7.53 mA x 0.119) = 3.90 ohm
 M8 and M9 per square           0.40 ohm, as sign-off reads them
