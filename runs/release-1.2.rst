@@ -218,6 +218,19 @@ tile start database, in the working checkout). The views' list of release
   (``lku_tile-eco``, ``lku-eco``) from failing runs; the top's row lacks
   the power figure, since its recording run started before the tile's
   release report existed.
-- The issue's wording of ``layers`` (the layers the stage touches) is the
-  opposite of the sign-off's (the layers that stay unchanged); the
-  configurations follow the sign-off.
+- The sign-off's ``layers`` in ``[frozen]`` lists the layers that stay
+  unchanged, not those that the stage touches, and the configurations
+  follow the sign-off.
+
+9. Not released
+---------------
+
+Release 1.2 is not released. Its patch is part of release 1.3's RTL
+(commit 0f4ce22), and release 1.3 lays both levels out again from
+synthesis with two further RTL mends (``runs/release-1.3.rst``). The ECO's
+files stay in the tree (``eco/``, ``flow/eco/``, ``signoff/lku_tile_eco.toml``,
+``signoff/lku_eco.toml``, ``designs/lku_tile_eco.json``,
+``designs/lku_eco.json``, the rebuild of release 1.1 and its digest check),
+outside ``make signoff`` and ``make ci``. Commit 25f91cc is the last at which
+they ran, and they run from a checkout of that commit.
+

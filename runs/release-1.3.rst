@@ -1,0 +1,183 @@
+.. ============================================================
+.. release-1.3.rst  Release 1.3: RTL mends and new layouts
+.. ============================================================
+
+Release 1.3
+===========
+
+Release 1.3 is not yet released. Its RTL is release 1.1's with three
+changes, so both levels are laid out again from synthesis, and one clean
+``SIGNOFF_RELEASE=1 make signoff`` of one commit is to sign them off. This
+note gives the changes with their cause and their tests, the runs that
+judged them, and what is open.
+
+1. What changed from release 1.1
+--------------------------------
+
+The following table lists the changes to the RTL and the commits that made
+them.
+
+=======================================  ============  ==============================================
+Change                                   Commit        Where
+=======================================  ============  ==============================================
+Clock gates' test enable on ``scan_en``  0f4ce22       ``lku.sv``, ``lku_tile.sv``, spine stages,
+                                                       histogram, collector
+Dealer serves the free tile that         f773653       ``lku_dealer.sv``, ``lku_collector.sv``,
+became free first                                      ``lku_pkg.sv``
+Stream handshakes closed by the head     fc221d0       ``lku.sv``, both modes' top constraints
+reset register
+=======================================  ============  ==============================================
+
+The first is release 1.2's patch (design review, row C6), which release
+1.2 applied as a metal-only ECO on release 1.1's layouts and never signed
+off (``runs/release-1.2.rst``). The tile's RTL changes only by that patch.
+
+2. The row rate after a chain of jobs
+-------------------------------------
+
+A job started at once after a chain of short jobs (22 rows and 32
+entries, 38 and 256, 1 and 22, then 3,000 rows and 8 entries) ran at 2.50
+cycles a row from its start to its end, against the 2.0 of the
+requirements. Every challenge goes to all tiles at once and takes a whole
+period in each. Idle tiles start it at once, while a busy tile first ends
+the period that holds its last window, so the tiles' 128-cycle periods
+fall out of step, and a busy tile never holds to bring them back. The
+dealer dealt windows in strict tile order and waited on the pointer tile's
+credits, and the collector granted in that order, so with the periods out
+of step the dealer waited on a tile whose entries were not yet free while
+others could take rows, and tiles froze on terms waiting for their grant.
+Each tile then spent 160 cycles on a window in place of 128.
+
+The dealer now counts the items (windows and challenges) dealt to each
+tile and not yet released, and gives a new window to the free tile that
+became free first. Each window entry carries its tile to the collector,
+which grants to that tile. A tile frees a window's entries 78 cycles
+before its period ends, and at most seven tiles are ahead of it, each
+dealt in eight cycles, so every tile gets its next window before its
+period ends whatever the tiles' phases, and windows complete in the order
+in which they were dealt (specification, section 3.4).
+
+The rates below were measured with a scratch bench (not kept in the
+repository) that drives ``lku`` with every output beat checked against the
+reference model, a beat offered in every cycle and ``m_axis_tready`` high,
+over rows 704 to 2,752 of the last job.
+
+===================================  ==========  ==========
+Chain before the 3,000-row job       Before      After
+===================================  ==========  ==========
+22/32, 38/256, 1/22                  2.5000      2.0000
+2/31, 31/12, 2/36                    2.4854      2.0000
+The same, started 10 cycles later    2.4854      2.0000
+18/19, 29/12, 11/3                   2.5000      2.0000
+7/26, 4/40, 38/7                     2.4854      2.0000
+22/32 chain, started 500 cycles on   2.0000      2.0000
+===================================  ==========  ==========
+
+Over 320 random chains (four seeds of 80; three short jobs, one in five
+with injected faults, under random ``m_axis_tready`` between 20% and 100%,
+some with a reset in mid-traffic, then a 1,280-row job), 75 chains ran
+above 2.0 before the change (worst 2.5045) and none after it.
+
+The project's bench now runs the first chain in ``test=jobs`` and
+measures the 3,000-row job from row 512 to row 2,816 (36 rounds of 64
+rows), both where rows are taken on ``s_axis`` and at the row sums, and
+fails above 2.0 cycles a row. A second chain (18/19, 29/12, 11/3, then
+1,024 rows) follows a reset. On the design before the change (commit
+eec4dde) the run fails::
+
+    job of 3000 rows after jobs 22/32, 38/256, 1/22: 2.5000 cycles a row in, 2.5000 out, over 2.0
+
+3. The stream handshakes at reset
+---------------------------------
+
+``s_axis_tready`` and ``m_axis_tvalid`` were gated by the reset
+synchronizer's output, which ``rst_n`` clears through the flops'
+asynchronous clear, so both ports fell about one gate delay after ``rst_n``
+wherever in the cycle it fell, inside the host's setup window when it fell
+near an edge. Both ports, and the decoder's and collector's views of them,
+are now gated by the last register of the head's reset chain, which also
+resets the head. At the edge that loads it low the ports still show the
+handshakes of the cycle before and the head takes those transfers, and the
+ports close just after that edge (interface definition, section 8). The
+release edges of the specification's reset table are unchanged. The
+exception on ``rst_n`` is narrowed to the synchronizer's clear pins::
+
+    set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n] -to [get_pins {u_reset_sync.*/RESETN}]
+
+The top's floorplan run resolves the pattern to both synchronizer flops
+(``2_floorplan.sdc`` of the development run in section 6).
+
+Each ``test=resets`` run now lets ``rst_n`` fall 0.30 and 0.99 periods
+after a rising edge with a row offered into a ready ``s_axis`` and a row
+sum waiting with ``m_axis_tready`` high, checks that both ports hold to
+the next edge, that the output beat is taken there, and that both ports
+are low just after it, and a monitor fails any change of either port away
+from a rising edge. On the design before the change the three runs fail::
+
+    s_axis_tready 0, m_axis_tvalid 0 changed at 730.800 ns, 0.300 ns after a rising edge of clk, with rst_n low
+
+4. The row-rate figure
+----------------------
+
+The goal ``row_rate`` is the bench's ``cycles_per_row`` times the
+multipliers. The bench took it from the first to the last row sum of the
+2,048-row workload, 1.9736, which includes the start of the job, where the
+tiles start together and the first sums leave ahead of the steady
+pattern. A design up to about 1.3% slower than required would have passed.
+The figure now spans row sum 512 to row sum 1,792, 1,280 rows over whole
+periods of the pattern in which rows are taken. On release 1.3's RTL
+(commit db577ca)::
+
+    figures: bench_cycles_per_row=2 bench_tile_multipliers=3 ... row_rate=6
+    goals  row_rate  pass  6 (at most 6)
+
+``make rate-bad-input`` runs the workload with a host throttled to 2.02
+cycles a row (``+throttle_rows=50``), where the window reads 2.1000 and the
+bench prints ``BENCH FAIL test=workload: cycles per row 2.1000 times 3
+multipliers is over 6.0``; the target passes only then (74 s).
+
+5. The flow
+-----------
+
+``make signoff`` builds both levels from ``rtl/`` through synthesis. The
+top's placement, clock tree and routes are built on the committed copies
+of release 1.1's tile views (``eco/release-1.1/lku_tile``) beside the
+tile's own build, and its timing ECO and everything after it use the new
+tile's views. The sign-off's ``rebuilt`` check holds the committed tile LEF
+against the new one before the top's ECO runs. The capture test's bad
+input is now a copy of the final netlists with every gate's test enable
+moved back to ``test_mode`` (``make capture-test-bad-input``). On netlists
+written at global placement (the tile as CI places it, the top placed on
+the committed views) the capture test passed (tile 5 of 7 faults detected
+and 2 redundant, top 20 of 20) and its bad input detected none (0 of 7, 0
+of 20), so that target passed; these were not final netlists.
+
+The dealer's logic widens the head's cells from 3,774 to 3,909 um2, so the
+top's floorplan script widens the head from 41.472 to 42.624 um and the die
+to 739.476 x 278.1 um (205,648 um2, goal 206,000). The bump array stays
+centred on the die, so its feed points (``signoff/lku_bumps.toml``,
+written by ``flow/top/bumps.py``) and the clock pin (x = 391.504 um) move.
+
+6. Development runs
+-------------------
+
+The tile's layout of commit 0f4ce22 (its RTL is release 1.3's) and the
+top's placement and routes of commit db577ca ran in the working checkout
+before the clean run; their figures are in ``runs/README.md``.
+
+7. Still open
+-------------
+
+- The clean run of release 1.3, its sign-off at both levels and its
+  records (views list, pictures, results, ``runs/signoff.csv``).
+- The path from the head reset register to the two ports has not been
+  timed in a layout; the register also drives every synchronous reset of
+  the head.
+- When ``rst_n`` falls within the synchronizer's clear-to-output delay and
+  setup time before an edge, the ports close one edge later, and the
+  register that samples the cleared synchronizer can go metastable at that
+  edge.
+- The chain test fails at one cycle over 2.000 cycles a row, and the rate
+  check's bad input cannot slow the host by less than 0.1 cycles a row.
+- The scratch bench of section 2 is not in the repository; the bench's
+  two chains stand for it.

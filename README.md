@@ -35,50 +35,41 @@ byte for byte, and the top is built again on the tile's new views
 commit ecd932c ([runs/release-1.0.rst](runs/release-1.0.rst)); its views
 fail both Liberty checks ([runs/views-1.1.rst](runs/views-1.1.rst)).
 
-**Release 1.2 is in preparation and not yet released.** It puts every
-clock gate's test enable on `scan_en` at both levels (design review, row
-C6), as a metal-only ECO on release 1.1's routed layouts: the RTL change is
-a patch in [eco/](eco/) applied to a copy, and `flow/eco/scan_en_gates.tcl`
-moves the gates' pins and routes only the nets whose pins changed, with
-every other wire held. The first unattended `SIGNOFF_RELEASE=1 make
-signoff`, of commit 1f7eed3 from a clean clone on 28 December
-([runs/release-1.2.rst](runs/release-1.2.rst)), rebuilt release 1.1's
-layouts with release 1.1's GDS digests at both levels, ran both ECOs
-(tile: 0 cells added, removed, resized or moved, 3 nets routed again, the
-sign-off's `frozen` check passing; top: 14 nets routed again), and the
-capture test passed on release 1.2's netlists (tile 5 of 7 faults detected
-and 2 proved redundant, top 20 of 20) and detected none on release 1.1's
-(0 of 7, 0 of 20). It did **not** sign off: the router's checker finds
-spacing faults between the ECO's new wires and held wires at both levels
-(tile 1 corner-spacing fault, top 8 corner-spacing and 4 end-of-line
-faults), so the tile's release run says SIGNOFF FAIL on `routing` alone
-(28 checks passed). Two further faults of the run are mended in the
-commit after it (the ECO left its narrow routing-layer range in the
-database, which the floorplan rules reject, and the top's recording run
-started before the tile's release report existed), and the run's clone
-lay outside the project's parent folder, so the sign-off found no locked
-limits to compare (`lock` not applicable). The ECO stage now
-routes in rounds, with the router's rule check between them and a keep-out
-at each fault against a held wire; on that run's build the tile's ECO then
-signed off (SIGNOFF PASS, 29 passed) and the top's passed every check but
-`record`, whose csv row that run wrote without a power figure
-([runs/eco-1.2.rst](runs/eco-1.2.rst), section 8). Those are development
-runs: the clean run of the mended commit is still to come
-([runs/release-1.2.rst](runs/release-1.2.rst), section 8). Until release
-1.2 signs off, every figure below is release 1.1's.
+**Release 1.3 is in preparation and not yet released.** Its RTL is release
+1.1's with three changes, and both levels are laid out again from synthesis:
+
+- Every clock gate's test enable is on `scan_en` at both levels (design
+  review, row C6). This was release 1.2's patch, first applied as a
+  metal-only ECO on release 1.1's layouts; that release was never signed
+  off, and the patch is now part of `rtl/`
+  ([runs/release-1.2.rst](runs/release-1.2.rst)).
+- The dealer gives each new window to the free tile that became free
+  first, and the collector grants windows to the tile named in each
+  window entry. A job started soon after a chain of short jobs ran at 2.50
+  cycles a row, because the tiles' periods fell out of step and the dealer
+  served them in strict order. It now runs at 2.000 whatever the jobs
+  before it left behind (specification, section 3.4).
+- The stream handshakes are closed by the last register of the head's
+  reset chain, so no output depends on `rst_n` except through a register
+  on `clk` (interface definition, section 8).
+
+The run records are in [runs/release-1.3.rst](runs/release-1.3.rst). The
+clean run of release 1.3 is still to come, so every layout figure below is
+release 1.1's.
 
 ## Targets and results
 
-Each figure comes from the clean run of release 1.1 ("release run"):
+Each figure but the row rate comes from the clean run of release 1.1 ("release run"):
 `SIGNOFF_RELEASE=1 make signoff` of commit 1f05c22 from a clean clone, 28
 December, whose sign-offs ran with the release bars. The runs are described
 in [runs/](runs/README.md), and every sign-off figure of the release run is
 in [doc/results.rst](doc/results.rst). The tile is release 1.0's database
-byte for byte, so its figures are those of release 1.0.
+byte for byte, so its figures are those of release 1.0. The row rate is
+release 1.3's, measured on its RTL as the goal now reads it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Row rate, cycles a row x multipliers | at most 6.0 | 5.92 (1.9736 x 3) | bench `test=workload`, both levels' sign-offs | 1f05c22 |
+| Row rate, cycles a row x multipliers | at most 6.0 | 6.00 (2.000 x 3), the sustained rate from ROW_SUM 512 to ROW_SUM 1792 of the workload; the goal `row_rate` passes | bench `test=workload` in `signoff run signoff/lku.toml --only bench,goals` (release 1.3's RTL, before layout) | db577ca |
 | Bench, both levels | every run passes | 15 of 15 bench items on the RTL and 24 of 24 gate-level items on the synthesized and final netlists, at each level | release run | 1f05c22 |
 | Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 93.3% (28 of 30) and 90.0% (18 of 20); survivors listed under Status | release run | 1f05c22 |
 | Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | release run | 1f05c22 |
@@ -128,10 +119,14 @@ project's own checks, each seen to fail on a bad input
 [runs/release-1.1.rst](runs/release-1.1.rst),
 [runs/eco-1.2.rst](runs/eco-1.2.rst),
 [runs/release-1.2.rst](runs/release-1.2.rst),
+[runs/release-1.3.rst](runs/release-1.3.rst),
 [runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending:
-there is no `signoff/pending`. Release 1.2 is open (above): its ECO, its
-capture test and its schedule ran end to end in one unattended clean run,
-and its layouts failed the sign-off's `routing` check at both levels. The third attempt at that miss (routing in rounds) passed `routing` at both levels in development runs on that run's build ([runs/eco-1.2.rst](runs/eco-1.2.rst), section 8), so no bar goes into `signoff/pending`; release 1.2 stays open until the clean run of the mended commit signs off ([runs/release-1.2.rst](runs/release-1.2.rst), section 8).
+there is no `signoff/pending`. Release 1.3 is open (above): its RTL passes
+the bench at both levels with the new tests of the row rate after a chain
+of jobs and of `rst_n` falling in mid-cycle, and its layouts and sign-off
+are still to come in one clean run. Release 1.2 is not released: its ECO
+failed the sign-off's `routing` check in its clean run, and its patch is
+now part of release 1.3's RTL.
 
 Open, and known limits (none of them a sign-off miss):
 
@@ -156,9 +151,18 @@ Open, and known limits (none of them a sign-off miss):
   timing view and no layout: paths through it, its power and the drop
   near it are estimates.
 - The review's row C6: in release 1.1 the gates' test enables are driven
-  by `test_mode`, so scan cannot detect faults on the enable logic. Release
-  1.2 mends it ([runs/eco-1.2.rst](runs/eco-1.2.rst)); its clean run is
-  still to come.
+  by `test_mode`, so scan cannot detect faults on the enable logic.
+  Release 1.3's RTL mends it; the row closes when its layouts sign off.
+- The bench's rate checks: the chain test fails at one cycle over 2.000
+  cycles a row (for example 4,609 cycles over 2,304 rows), which is right
+  while the pattern repeats exactly; and the bad input of the workload's
+  rate check (`make rate-bad-input`) slows the host to 2.1 cycles a row,
+  since a throttle of the host's beats moves the measured window in steps
+  of 0.1.
+- The handshakes at reset: when `rst_n` falls within the synchronizer's
+  clear-to-output delay and setup time before an edge, the ports close one
+  edge later (interface definition, section 8). The register that samples
+  the cleared synchronizer can go metastable at that edge, once a reset.
 - Mutants that survive the bench. The bench now checks the cycle of the
   first row sum after reset, which catches the datapath's ``phase_hold``
   stuck at 0 (tile) and a sequencer's ``work`` stuck at 1 (top). Five

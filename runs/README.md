@@ -63,6 +63,16 @@ records give the report lines, the cause and the fix.
 | clean run, tile | tile, make signoff of ecd932c, clean clone | 6_final, ECO (8 hold buffers), GDS, views; sign-off SIGNOFF PASS (28 passed); same databases as the clean run of 8b32ede | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 0 | 72,781 | 10,944 | [clean-signoff](clean-signoff.rst) |
 | clean run, top | top, make signoff of ecd932c, clean clone | 6_final, ECO (39 slew, 164 hold buffers, 192 swaps, every net routed), GDS, views; sign-off SIGNOFF PASS (30 passed); make signoff 18 passed, 0 failed, 312 min | +1.1 (sign-off) | 0 | +6.6 (sign-off) | 0 | 0 | 33,380 | 4,708 | [clean-signoff](clean-signoff.rst) |
 | ECO of 2ce042a on the clean run's top | top, the clean run's routed database, flow variant eco_fix | ECO route, 0 violations, every signal net routed (39 slew, 164 hold buffers, 192 swaps); not signed off | n/a | n/a | n/a | n/a | 0 router | n/a | n/a | [clean-signoff](clean-signoff.rst) |
+| release 1.2 ECO development, tile | tile, release 1.1 database, ECO of this commit | ECO, GDS; sign-off ended at its power check (session end) | n/a | n/a | n/a | n/a | n/a | 0 cells added, removed, resized or moved; 3 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
+| release 1.1 top rebuilt, then release 1.2 ECO | top, commit 1f05c22, then ECO | ECO, GDS (digest of release 1.1's GDS equal) | n/a | n/a | n/a | n/a | 0 (router) | 14 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
+| release 1.2 clean run, tile | SIGNOFF_RELEASE=1 make signoff of 1f7eed3, clean clone | release 1.1 rebuilt (digest equal), ECO, sign-off SIGNOFF FAIL: routing (1 corner spacing), 28 passed; frozen 0/0/0/0 cells, 3 nets | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 1 router-check fault | 0 cells changed | 10,944 | [release-1.2](release-1.2.rst) |
+| release 1.2 clean run, top | the same run | release 1.1 rebuilt (digest equal), ECO (14 nets), sign-off SIGNOFF FAIL: routing, drc, levels, record; 26 passed; make signoff 29 passed, 5 failed, 350 min | +25.0 (record run) | 0 | +8.75 (record run) | 0 | 12 router-check faults, 16 DRC | 0 cells changed | 4,691 | [release-1.2](release-1.2.rst) |
+| ECO route with near nets regular, scratch | copy of the clean run's tile start database | stopped: 98 violations not falling after 20 minutes | n/a | n/a | n/a | n/a | 98 (router) | n/a | n/a | [eco-1.2](eco-1.2.rst) |
+| ECO with the flow's routing layers restored, scratch | copy of the clean run's tile start database, stage of c6cc9a2 | ECO, GDS; router 0 violations; tile floorplan and scan rules 16 of 16 (routing_layers_database M2-M6) | n/a | n/a | n/a | n/a | 0 (router) | 3 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
+| ECO in rounds, held nets routed again (variant A), scratch | copies of the clean run's tile and top start databases | tile: 2, 3, 5, 8 nets in four rounds, one fault left against a clock net on M5; top: 13, 22 and 32 nets in three rounds, 47 due in the fourth, stopped, not kept | n/a | n/a | n/a | n/a | tile 1, top growing (rule check) | n/a | n/a | [eco-1.2](eco-1.2.rst) |
+| ECO in rounds with keep-outs, tile | the clean run's build of 1f7eed3, stage of 5dcfd65, then views and sign-off | 2 rounds (1 fault, then 0); sign-off SIGNOFF PASS, 29 passed (lock not applicable outside the parent folder); frozen 0/0/0/0 cells, 3 nets | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 0 | 0 cells changed | 10,944 | [eco-1.2](eco-1.2.rst) |
+| ECO in rounds with keep-outs, top | the same build, stage of 3e5eba2 on that tile, then sign-off | 5 rounds (12, 5, 1, 1, 0 faults), 31 min; sign-off 29 passed, FAIL on record alone (csv row without power); frozen 0/0/0/0 cells, 14 nets; rule check 12.1 GB in 100 um strips (21.8 GB in one piece) | +25.0 (sign-off) | 0 | +8.75 (sign-off) | 0 | 0 | 0 cells changed | 4,691 | [eco-1.2](eco-1.2.rst) |
+| scan_en timing, bad input | the clean run's tile ECO database (copy), clock cut to 300 ps | check FAIL as it must: worst slack -237.4 ps; target PASS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [own-checks](own-checks.rst) |
 Hold figures of runs before tile run 5 are before the clock tree and hold
 repair. Tile run 5's figures are sign-off's, on its routed database before
 the ECO, and the ECO row's are sign-off's on the ECO database. The first
@@ -146,13 +156,13 @@ layout; their figures are in [function](function.rst).
 | release run, top | the same run, top on the tile's new views | ECO pass 1: 58 slew, 99 hold buffers, 249 swaps; pass 2: 4 slew buffers, 22 swaps; 0 router violations; sign-off with the release bars: SIGNOFF PASS, 30 passed; setup +24.9 ps (SS), hold +8.8 ps (FF), worst slew 313.3 ps | [release-1.1](release-1.1.rst) |
 | Liberty checks, release run | the same run's views, netlists and sign-off parasitics | tile PASS: +1.1 / -0.9 ps (340 bits); top PASS: +1.1 / -1.1 ps (944 bits), three points and three corners | [excerpt](excerpts/lku-liberty-check-1f05c22.txt) |
 | own checks, eighth pass (release run) | 1f05c22 | flat timing PASS (+24.9 ps, +6.2 ps), clock window PASS (543.6 ps; 54.3 and 72.2 ps), power check PASS (1.70%, 1.63%, idle 10.0%), reset-x, scan shift, SLVT (24.7%, 6.1%), floorplan rules PASS; tile-boundary rows agree with the sign-off within 0.1 to 1.8 ps | [release-1.1](release-1.1.rst) |
-| release 1.2 ECO development, tile | tile, release 1.1 database, ECO of this commit | ECO, GDS; sign-off ended at its power check (session end) | n/a | n/a | n/a | n/a | n/a | 0 cells added, removed, resized or moved; 3 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
-| release 1.1 top rebuilt, then release 1.2 ECO | top, commit 1f05c22, then ECO | ECO, GDS (digest of release 1.1's GDS equal) | n/a | n/a | n/a | n/a | 0 (router) | 14 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
-| release 1.2 clean run, tile | SIGNOFF_RELEASE=1 make signoff of 1f7eed3, clean clone | release 1.1 rebuilt (digest equal), ECO, sign-off SIGNOFF FAIL: routing (1 corner spacing), 28 passed; frozen 0/0/0/0 cells, 3 nets | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 1 router-check fault | 0 cells changed | 10,944 | [release-1.2](release-1.2.rst) |
-| release 1.2 clean run, top | the same run | release 1.1 rebuilt (digest equal), ECO (14 nets), sign-off SIGNOFF FAIL: routing, drc, levels, record; 26 passed; make signoff 29 passed, 5 failed, 350 min | +25.0 (record run) | 0 | +8.75 (record run) | 0 | 12 router-check faults, 16 DRC | 0 cells changed | 4,691 | [release-1.2](release-1.2.rst) |
-| ECO route with near nets regular, scratch | copy of the clean run's tile start database | stopped: 98 violations not falling after 20 minutes | n/a | n/a | n/a | n/a | 98 (router) | n/a | n/a | [eco-1.2](eco-1.2.rst) |
-| ECO with the flow's routing layers restored, scratch | copy of the clean run's tile start database, stage of c6cc9a2 | ECO, GDS; router 0 violations; tile floorplan and scan rules 16 of 16 (routing_layers_database M2-M6) | n/a | n/a | n/a | n/a | 0 (router) | 3 nets routed again | n/a | [eco-1.2](eco-1.2.rst) |
-| ECO in rounds, held nets routed again (variant A), scratch | copies of the clean run's tile and top start databases | tile: 2, 3, 5, 8 nets in four rounds, one fault left against a clock net on M5; top: 13, 22 and 32 nets in three rounds, 47 due in the fourth, stopped, not kept | n/a | n/a | n/a | n/a | tile 1, top growing (rule check) | n/a | n/a | [eco-1.2](eco-1.2.rst) |
-| ECO in rounds with keep-outs, tile | the clean run's build of 1f7eed3, stage of 5dcfd65, then views and sign-off | 2 rounds (1 fault, then 0); sign-off SIGNOFF PASS, 29 passed (lock not applicable outside the parent folder); frozen 0/0/0/0 cells, 3 nets | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 0 | 0 cells changed | 10,944 | [eco-1.2](eco-1.2.rst) |
-| ECO in rounds with keep-outs, top | the same build, stage of 3e5eba2 on that tile, then sign-off | 5 rounds (12, 5, 1, 1, 0 faults), 31 min; sign-off 29 passed, FAIL on record alone (csv row without power); frozen 0/0/0/0 cells, 14 nets; rule check 12.1 GB in 100 um strips (21.8 GB in one piece) | +25.0 (sign-off) | 0 | +8.75 (sign-off) | 0 | 0 | 0 cells changed | 4,691 | [eco-1.2](eco-1.2.rst) |
-| scan_en timing, bad input | the clean run's tile ECO database (copy), clock cut to 300 ps | check FAIL as it must: worst slack -237.4 ps; target PASS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [own-checks](own-checks.rst) |
+| CI dry run 11, fresh clone, empty HOME | 25f91cc | 19 passed, 0 failed, 600 s | [eco-1.2](eco-1.2.rst) |
+| ECO rule check in the routing session, scratch | stage before 5dcfd65 | the check found nothing, since it reuses the router's view; a second detailed route in that session stopped with DRT-0053 | [eco-1.2](eco-1.2.rst) |
+| top ECO with the rule check in one piece | stage before 3e5eba2, beside other runs | the kernel killed the check at 21.7 GB; in 100 um strips it takes 12.1 GB | [eco-1.2](eco-1.2.rst) |
+| bench with the chain and mid-cycle reset tests, before the mends | eec4dde | 11 of 15 items: `test=jobs` 2.5000 cycles a row in and out; the three `test=resets` runs, ports changing 0.300 ns after an edge | [release-1.3](release-1.3.rst) |
+| dealer and reset mends, scratch bench | f773653, fc221d0 | six chains from 2.49-2.50 to 2.0000; 320 random chains: 75 above 2.0 before, none after | [release-1.3](release-1.3.rst) |
+| bench, both levels, release 1.3's RTL | 8c2ac54 merged with the tests (c036df4) | 15 of 15 items at each level, 2.0000 cycles a row sustained | [release-1.3](release-1.3.rst) |
+| row-rate goal | db577ca | `row_rate` 6 (at most 6) passes | [release-1.3](release-1.3.rst) |
+| rate check, bad input | 975ade6 | BENCH FAIL at 2.1000 cycles a row as it must; target PASS, 74 s | [release-1.3](release-1.3.rst) |
+| capture test and its bad input, global-placement netlists | b0835e9 | test PASS (tile 5 of 7 and 2 redundant, top 20 of 20); bad input 0 of 7 and 0 of 20, target PASS | [release-1.3](release-1.3.rst) |
+| CI with release 1.2's ECO steps dropped | 6e622c1, beside a layout run | 15 passed, 0 failed, 1,511 s | [release-1.3](release-1.3.rst) |
