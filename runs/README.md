@@ -161,7 +161,7 @@ layout; their figures are in [function](function.rst).
 | top ECO with the rule check in one piece | stage before 3e5eba2, beside other runs | the kernel killed the check at 21.7 GB; in 100 um strips it takes 12.1 GB | [eco-1.2](eco-1.2.rst) |
 | bench with the chain and mid-cycle reset tests, before the mends | eec4dde | 11 of 15 items: `test=jobs` 2.5000 cycles a row in and out; the three `test=resets` runs, ports changing 0.300 ns after an edge | [release-1.3](release-1.3.rst) |
 | dealer and reset mends, scratch bench | f773653, fc221d0 | six chains from 2.49-2.50 to 2.0000; 320 random chains: 75 above 2.0 before, none after | [release-1.3](release-1.3.rst) |
-| bench, both levels, release 1.3's RTL | 8c2ac54 merged with the tests (c036df4) | 15 of 15 items at each level, 2.0000 cycles a row sustained | [release-1.3](release-1.3.rst) |
+| bench, release 1.3's RTL with the new tests | 26839ed (top configuration) | 15 of 15 items, 2.0000 cycles a row sustained | [release-1.3](release-1.3.rst) |
 | row-rate goal | db577ca | `row_rate` 6 (at most 6) passes | [release-1.3](release-1.3.rst) |
 | rate check, bad input | 975ade6 | BENCH FAIL at 2.1000 cycles a row as it must; target PASS, 74 s | [release-1.3](release-1.3.rst) |
 | capture test and its bad input, global-placement netlists | b0835e9 | test PASS (tile 5 of 7 and 2 redundant, top 20 of 20); bad input 0 of 7 and 0 of 20, target PASS | [release-1.3](release-1.3.rst) |
