@@ -219,20 +219,16 @@ output beat. It clears the running sum, both challenges, every count, every
 error flag and every buffer. After a reset the engine is in IDLE with no pending
 flag, as after power-up.
 
-Like every other output, ``s_axis_tready`` and ``m_axis_tvalid`` change only
-just after a rising edge of ``clk``. Both fall just after the first rising edge
-at which the engine samples its reset, and stay low until the internal reset
-has ended. That edge is the first rising edge after ``rst_n`` falls, or the
-second when ``rst_n`` falls too close before the first for the reset
-synchronizer's clear to reach the next register (in RTL simulation it is always
-the first). A transfer shown at that edge or an earlier one is a transfer: the
-engine takes the input beat and the output beat counts as taken, and the reset
-then abandons them like the rest of the job. A beat offered on ``s_axis`` after
-that edge, including the first cycle after ``rst_n`` rises, is not taken; it is
-taken once ``s_axis_tready`` rises. An
-output beat that was waiting for ``m_axis_tready`` is withdrawn by the reset and
-never appears. No beat from before the reset appears after it. Internal reset
-ends at most 32 cycles after ``rst_n`` rises.
+``s_axis_tready`` and ``m_axis_tvalid`` fall just after the first rising edge of
+``clk`` after ``rst_n`` falls (the second when ``rst_n`` falls within the reset
+synchronizer's clear-to-output delay and setup time before the first), and a
+transfer at that edge or an earlier one is taken like any other before the reset
+abandons the job. Both stay low until the internal reset has ended. A beat
+offered on ``s_axis`` after that edge, including the first cycle after ``rst_n``
+rises, is not taken; it is taken once ``s_axis_tready`` rises. An output beat
+that was waiting for ``m_axis_tready`` is withdrawn by the reset and never
+appears. No beat from before the reset appears after it. Internal reset ends at
+most 32 cycles after ``rst_n`` rises.
 
 9. Ordering and shared resources
 ================================
