@@ -140,11 +140,29 @@ multipliers is over 6.0``; the target passes only then (74 s).
 -----------
 
 ``make signoff`` builds both levels from ``rtl/`` through synthesis. The
-top's placement, clock tree and routes are built on the committed copies
-of release 1.1's tile views (``eco/release-1.1/lku_tile``) beside the
-tile's own build, and its timing ECO and everything after it use the new
-tile's views. The sign-off's ``rebuilt`` check holds the committed tile LEF
-against the new one before the top's ECO runs. The capture test's bad
+top's placement, clock tree and routes are built on a budget for the tile
+(release 1.1's committed views) beside the tile's own build, and its timing
+ECO and everything after it use the new tile's views. The sign-off's
+``rebuilt`` check holds the budget LEF against the new one before the
+top's ECO runs.
+
+That check would have stopped the clean run. ``write_abstract_lef
+-bloat_occupied_layers`` sizes the obstruction of every layer from the
+routed shapes, and a LEF written from the current RTL's routed tile
+(commit 0f4ce22, before its hold ECO) differs from release 1.1's in that
+alone, on all twelve layers::
+
+    <      RECT  1.08 0.751 165.24 132.84 ;
+    >      RECT  1.08 0.796 165.24 132.84 ;
+
+Every tile LEF, the budget's among them, now has its obstructions set to
+the outline (``flow/common/lef_outline_obs.py``; the budget's result is
+committed as ``flow/top/tile_budget.lef``, and ``make tile-budget`` stops
+when it no longer writes that file). The pins, all on the spine edge
+between x = 2.088 and 164.232 um, stay as written. The two LEFs are then
+equal, and ``signoff run signoff/lku.toml --only rebuilt`` passes on the
+processed LEF and fails on the unprocessed one (``flow/top/tile_budget.lef:
+differs from ...``). The capture test's bad
 input is now a copy of the final netlists with every gate's test enable
 moved back to ``test_mode`` (``make capture-test-bad-input``). On netlists
 written at global placement (the tile as CI places it, the top placed on

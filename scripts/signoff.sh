@@ -38,7 +38,7 @@ export MEMORY_LEDGER=$log/memory_slots.json
 # 19.8. The two detailed routes may run side by side. The top's ECO runs
 # with the small steps only, so a tile sign-off waits for it or it for one.
 export MEMORY_BUDGET_GB=46
-release_views=$(pwd)/eco/release-1.1/lku_tile
+release_views=$(pwd)/build/tile_budget
 
 # One step: its log in $log/NAME.log, its verdict line printed and kept in
 # $log/NAME.result. A step that does not end with exit 0 fails.
@@ -115,6 +115,7 @@ tile_pipeline=$!
 # ------------------------------------------------------------
 # Top: layout on release 1.1's tile views, ECO on the new ones
 # ------------------------------------------------------------
+step tile_budget        $make_quiet tile-budget
 step top_global_route   $make_quiet top-grt TILE_ABSTRACT="$release_views"
 slot 18.5 top_route     $make_quiet top-route TILE_ABSTRACT="$release_views"
 after tile_lef
@@ -178,7 +179,7 @@ step lku_liberty_check  $make_quiet lku-liberty-check
 records=""
 [ -n "$release" ] && records="record_tile record_top"
 expected="$records tile_place tile_layout tile_views tile_lef signoff_tile signoff_tile_idle tile_liberty_check
-          top_global_route top_route top_layout top_merge signoff_top signoff_top_idle top_views reset_x scan_shift
+          tile_budget top_global_route top_route top_layout top_merge signoff_top signoff_top_idle top_views reset_x scan_shift
           capture_test capture_test_bad slvt_share floorplan_tile floorplan_top view_parasitics views_list
           top_timing_sessions flat_timing clock_window power_check lku_liberty_check"
 passed=0

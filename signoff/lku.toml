@@ -92,12 +92,12 @@ lef  = "$tile_views/lku_tile.lef"
 gds  = "build/tile/results/asap7/lku_tile/eco/6_final.gds"
 lib  = { slow = "$tile_views/lku_tile_ss.lib", typical = "$tile_views/lku_tile_tt.lib", fast = "$tile_views/lku_tile_ff.lib" }
 
-# The top is placed and routed on the committed LEF of release 1.1's tile,
+# The top is placed and routed on the tile's budget LEF (release 1.1's,
+# with its obstructions over the outline, as every tile LEF is written),
 # whose master its database keeps, and is then timed and merged with the
-# new tile. Its outline and pins must therefore be the ones the new tile's
-# own LEF gives.
+# new tile. The new tile's own LEF must therefore be the same.
 [[rebuilt]]
-committed = "eco/release-1.1/lku_tile/lku_tile.lef"
+committed = "flow/top/tile_budget.lef"
 built     = "$tile_views/lku_tile.lef"
 
 # ------------------------------------------------------------

@@ -20,6 +20,9 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIE
 
 if { $corner == "ss" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+  if { $design == "lku_tile" } {
+    exec python3 $::env(COMMON_FLOW_DIR)/lef_outline_obs.py $::env(VIEW_DIR)/$design.lef
+  }
 }
 
 # ------------------------------------------------------------

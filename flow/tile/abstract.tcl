@@ -30,4 +30,5 @@ write_timing_model -library_name lku_tile_$corner -cell_name lku_tile $::env(ABS
 
 if { $corner == "ss" } {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/lku_tile.lef
+  exec python3 $::env(COMMON_FLOW_DIR)/lef_outline_obs.py $::env(ABSTRACT_DIR)/lku_tile.lef
 }

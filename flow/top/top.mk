@@ -18,7 +18,7 @@ TOP_ORFS         = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) 
                    DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
                    TILE_ABSTRACT=$(TILE_ABSTRACT)
 
-.PHONY: top-synth top-floorplan top-place top-report top-route-trial top-cts top-grt top-route top-final top-eco top-eco-routed top-merge \
+.PHONY: top-synth top-floorplan top-place top-report top-route-trial top-cts top-grt top-route top-final top-eco top-eco-routed top-merge tile-budget \
         top-clean top-clean-synth top-clean-floorplan top-clean-place
 
 # ------------------------------------------------------------
@@ -131,6 +131,20 @@ top-eco: top-route
 # the new tile's LEF differs from that one.
 top-eco-routed:
 	$(top_eco_steps)
+
+# The top's budget for the tile: release 1.1's committed views, with the
+# LEF's obstructions over the outline as every tile LEF now has them. The
+# committed budget LEF is what the top's sign-off holds the new tile's
+# against (check rebuilt), so the flow stops when they differ.
+TILE_BUDGET = $(TOP_ROOT)/build/tile_budget
+
+tile-budget:
+	mkdir -p $(TILE_BUDGET)
+	cp $(TOP_ROOT)/eco/release-1.1/lku_tile/*.lib $(TOP_ROOT)/eco/release-1.1/lku_tile/*.txt \
+	  $(TOP_ROOT)/eco/release-1.1/lku_tile/lku_tile.lef $(TILE_BUDGET)/
+	python3 $(TOP_ROOT)/flow/common/lef_outline_obs.py $(TILE_BUDGET)/lku_tile.lef
+	cmp $(TILE_BUDGET)/lku_tile.lef $(TOP_ROOT)/flow/top/tile_budget.lef || \
+	  { echo "tile-budget: $(TILE_BUDGET)/lku_tile.lef differs from flow/top/tile_budget.lef"; exit 1; }
 
 TOP_MERGE = $${PYTHON_EXE:-python3} $(TOP_DIR)/merge_tile_gds.py $(TOP_FINAL)/6_1_merged.gds \
 	  $(TILE_ROOT_GDS) $(TOP_FINAL)/6_final.gds

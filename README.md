@@ -224,12 +224,18 @@ finds none to compare:
 The tile is built to GDS with its hold ECO (`make tile-final`), and its
 views are written from the final database (`make tile-views`). The top does
 not wait for them. Its placement, clock tree, global route and detailed
-route are built on the committed copies of release 1.1's tile views
-(`eco/release-1.1/lku_tile`). The tile's floorplan scripts size its
-outline from the scan netlist's cell area and place its pins on that
-outline, and the current RTL gives release 1.1's outline of 166.32 x
-132.84 um (49.6% at the start). About 26 um2 more cell area would move it
-one step. The top's configuration holds that committed LEF
+route are built on a budget for the tile (`make tile-budget`): the
+committed copies of release 1.1's tile views (`eco/release-1.1/lku_tile`),
+with the LEF's obstructions set to the tile's outline
+(`flow/common/lef_outline_obs.py`, committed result
+`flow/top/tile_budget.lef`). Every tile LEF is written that way, since the
+obstructions that `write_abstract_lef -bloat_occupied_layers` gives follow
+the routed shapes (the lowest wire sets their south edge: 0.796 um in
+release 1.1's LEF, 0.751 um after the current RTL's route). The tile's
+floorplan scripts size its outline from the scan netlist's cell area and
+place its pins on that outline, and the current RTL gives release 1.1's
+outline of 166.32 x 132.84 um (49.6% at the start). About 26 um2 more cell
+area would move it one step. The top's configuration holds the budget LEF
 against the new tile's (check `rebuilt`, run as the step `tile_lef` as soon
 as the tile's views exist), and the top's timing ECO in two passes (`make
 top-eco-routed`) runs only when the two are equal. The ECO times the tiles
