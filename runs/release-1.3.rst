@@ -180,8 +180,26 @@ written by ``flow/top/bumps.py``) and the clock pin (x = 391.504 um) move.
 -------------------
 
 The tile's layout of commit 0f4ce22 (its RTL is release 1.3's) and the
-top's placement and routes of commit db577ca ran in the working checkout
-before the clean run; their figures are in ``runs/README.md``.
+top's placement and global route of commit db577ca (on release 1.1's tile
+views as they were committed, before the budget of section 5) ran in the
+working checkout beside the engineering runs of the day. The following
+table gives their figures, at SS with the flow's margins for setup and at
+FF for hold.
+
+======================  ==============================  ===========  ==========  ==========
+Run                     Stage                           Setup (ps)   Hold (ps)   Overflow
+======================  ==============================  ===========  ==========  ==========
+Tile, 0f4ce22           detailed route, 0 violations    +13.36       +3.99       n/a
+Tile, 0f4ce22           hold ECO                        stopped      n/a         n/a
+Top, db577ca            global route, after repair      +7.36        +10.01      0
+======================  ==============================  ===========  ==========  ==========
+
+The tile's detailed route took 101 minutes (6,036 s, peak 25.6 GB) beside
+the other runs, against about 50 in the last clean run, and its hold ECO
+(3 hold buffers, 39 threshold swaps, then a route of the whole tile again)
+was stopped in its first optimization iteration to free memory for the
+landing checks. The top's global route before repair read -17.48 ps of
+setup; the top's floorplan has the wider head of section 5.
 
 7. Still open
 -------------

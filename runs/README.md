@@ -73,6 +73,8 @@ records give the report lines, the cause and the fix.
 | ECO in rounds with keep-outs, tile | the clean run's build of 1f7eed3, stage of 5dcfd65, then views and sign-off | 2 rounds (1 fault, then 0); sign-off SIGNOFF PASS, 29 passed (lock not applicable outside the parent folder); frozen 0/0/0/0 cells, 3 nets | +50.9 (sign-off) | 0 | +3.7 (sign-off) | 0 | 0 | 0 cells changed | 10,944 | [eco-1.2](eco-1.2.rst) |
 | ECO in rounds with keep-outs, top | the same build, stage of 3e5eba2 on that tile, then sign-off | 5 rounds (12, 5, 1, 1, 0 faults), 31 min; sign-off 29 passed, FAIL on record alone (csv row without power); frozen 0/0/0/0 cells, 14 nets; rule check 12.1 GB in 100 um strips (21.8 GB in one piece) | +25.0 (sign-off) | 0 | +8.75 (sign-off) | 0 | 0 | 0 cells changed | 4,691 | [eco-1.2](eco-1.2.rst) |
 | scan_en timing, bad input | the clean run's tile ECO database (copy), clock cut to 300 ps | check FAIL as it must: worst slack -237.4 ps; target PASS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [own-checks](own-checks.rst) |
+| release 1.3 tile, development | tile, 0f4ce22 | detailed route; hold ECO stopped in its reroute | +13.36 | 0 | +3.99 | n/a | 0 (router) | 75,244 | 11,020 | [release-1.3](release-1.3.rst) |
+| release 1.3 top, development | top, db577ca, on release 1.1's tile views | global route | +7.36 | 0 | +10.01 | 0 | n/a | 45,206 at placement | n/a | [release-1.3](release-1.3.rst) |
 Hold figures of runs before tile run 5 are before the clock tree and hold
 repair. Tile run 5's figures are sign-off's, on its routed database before
 the ECO, and the ECO row's are sign-off's on the ECO database. The first
@@ -166,3 +168,5 @@ layout; their figures are in [function](function.rst).
 | rate check, bad input | 975ade6 | BENCH FAIL at 2.1000 cycles a row as it must; target PASS, 74 s | [release-1.3](release-1.3.rst) |
 | capture test and its bad input, global-placement netlists | b0835e9 | test PASS (tile 5 of 7 and 2 redundant, top 20 of 20); bad input 0 of 7 and 0 of 20, target PASS | [release-1.3](release-1.3.rst) |
 | CI with release 1.2's ECO steps dropped | 6e622c1, beside a layout run | 15 passed, 0 failed, 1,511 s | [release-1.3](release-1.3.rst) |
+| coverage, top, release 1.3's RTL | RTL of 26839ed | lines 99.7% (943 of 946), branches 99.4% (357 of 359) | [release-1.3](release-1.3.rst) |
+| tile LEF of the routed tile against release 1.1's | 0f4ce22's routed tile, write_abstract_lef | differs in the obstructions' south edge alone (0.751 against 0.796 um); equal once both are set to the outline; sign-off rebuilt passes on that, fails on the unprocessed LEF | [release-1.3](release-1.3.rst) |
