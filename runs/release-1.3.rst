@@ -217,3 +217,8 @@ setup; the top's floorplan has the wider head of section 5.
   check's bad input cannot slow the host by less than 0.1 cycles a row.
 - The scratch bench of section 2 is not in the repository; the bench's
   two chains stand for it.
+- Two mutants of release 1.3's draws survive without a better test yet
+  (CI of commit 0b4fb20): the tile's carry-propagate term in
+  ``start_limb0`` stuck at 0, and the dealer's age-order condition
+  inverted, which changes only which of two waiting free tiles gets the
+  next window.

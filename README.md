@@ -184,6 +184,17 @@ Open, and known limits (none of them a sign-off miss):
   clears and only clocks the return data registers in more cycles, which
   no output reads; a port trace of all twelve runs beside the design found
   no difference (a scratch bench).
+- On release 1.3's RTL the draws change (CI of commit 0b4fb20: tile 28 of
+  30 and 20 of 20, top 28 of 30 and 17 of 20), and two survivors are new
+  and still lack a better test: in the tile, the carry-propagate term
+  ``propagate_bits[i] & propagate_bits[source]`` stuck at 0 in
+  ``start_limb0`` (``lku_tile_arith_pkg.sv``), which only a long run of
+  propagating limb bits would show; at the top, the dealer's age order with
+  its "became free" condition inverted (``older`` in ``lku_dealer.sv``),
+  which then deals to the lowest-numbered free tile, and which changes
+  only the timing of windows when two tiles wait for rows at once. The
+  tile's output gate's test enable stuck at 0 is now set aside by the
+  sign-off.
 - The tile is about three times its 25,000-cell estimate. MULTIPLIERS stays
   at 3, although two multipliers would come nearer the estimate; the reason is
   in [runs/trial-synthesis.rst](runs/trial-synthesis.rst).
@@ -209,8 +220,10 @@ tile's flow through global placement with its placement checks,
 `signoff run --early` and the floorplan and scan rules (with their bad-input
 test), and the top's synthesis with `signoff run --early` on tile views
 written from that placement. The steps run in three lanes side by side (7, 4
-and 4 threads); a fresh clone of 1f05c22 with an empty HOME took 12.5
-minutes (CI dry run 10, [runs/README.md](runs/README.md): 15 passed). The top's mutant
+and 4 threads); a fresh clone of 0b4fb20 with an empty HOME took 24.4
+minutes beside a detailed route of the top (CI dry run 12,
+[runs/README.md](runs/README.md): 15 passed), and one of 1f05c22 took 12.5
+minutes on a quiet machine. The top's mutant
 proofs need about 21 GB of free memory.
 
 The full sign-off builds both levels from `rtl/` through synthesis, layout

@@ -170,3 +170,4 @@ layout; their figures are in [function](function.rst).
 | CI with release 1.2's ECO steps dropped | 6e622c1, beside a layout run | 15 passed, 0 failed, 1,511 s | [release-1.3](release-1.3.rst) |
 | coverage, top, release 1.3's RTL | RTL of 26839ed | lines 99.7% (943 of 946), branches 99.4% (357 of 359) | [release-1.3](release-1.3.rst) |
 | tile LEF of the routed tile against release 1.1's | 0f4ce22's routed tile, write_abstract_lef | differs in the obstructions' south edge alone (0.751 against 0.796 um); equal once both are set to the outline; sign-off rebuilt passes on that, fails on the unprocessed LEF | [release-1.3](release-1.3.rst) |
+| CI dry run 12, fresh clone, empty HOME | 0b4fb20, beside the top's development route | 15 passed, 0 failed, 1,462 s; mutants tile 28/30 and 20/20, top 28/30 and 17/20 | [release-1.3](release-1.3.rst) |
