@@ -200,6 +200,9 @@ the other runs, against about 50 in the last clean run, and its hold ECO
 was stopped in its first optimization iteration to free memory for the
 landing checks. The top's global route before repair read -17.48 ps of
 setup; the top's floorplan has the wider head of section 5.
+The top's detailed route on that global route was stopped with the
+session in its second optimization iteration, after 16,601 and 3,383
+violations.
 
 7. Still open
 -------------

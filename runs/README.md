@@ -75,6 +75,7 @@ records give the report lines, the cause and the fix.
 | scan_en timing, bad input | the clean run's tile ECO database (copy), clock cut to 300 ps | check FAIL as it must: worst slack -237.4 ps; target PASS | n/a | n/a | n/a | n/a | n/a | n/a | n/a | [own-checks](own-checks.rst) |
 | release 1.3 tile, development | tile, 0f4ce22 | detailed route; hold ECO stopped in its reroute | +13.36 | 0 | +3.99 | n/a | 0 (router) | 75,244 | 11,020 | [release-1.3](release-1.3.rst) |
 | release 1.3 top, development | top, db577ca, on release 1.1's tile views | global route | +7.36 | 0 | +10.01 | 0 | n/a | 45,206 at placement | n/a | [release-1.3](release-1.3.rst) |
+| release 1.3 top route, development | top, db577ca, on release 1.1's tile views | detailed route, stopped with the session in its 2nd optimization iteration (16,601 violations after the 0th, 3,383 after the 1st) | n/a | n/a | n/a | 0 | n/a | n/a | n/a | [release-1.3](release-1.3.rst) |
 Hold figures of runs before tile run 5 are before the clock tree and hold
 repair. Tile run 5's figures are sign-off's, on its routed database before
 the ECO, and the ECO row's are sign-off's on the ECO database. The first
@@ -171,3 +172,4 @@ layout; their figures are in [function](function.rst).
 | coverage, top, release 1.3's RTL | RTL of 26839ed | lines 99.7% (943 of 946), branches 99.4% (357 of 359) | [release-1.3](release-1.3.rst) |
 | tile LEF of the routed tile against release 1.1's | 0f4ce22's routed tile, write_abstract_lef | differs in the obstructions' south edge alone (0.751 against 0.796 um); equal once both are set to the outline; sign-off rebuilt passes on that, fails on the unprocessed LEF | [release-1.3](release-1.3.rst) |
 | CI dry run 12, fresh clone, empty HOME | 0b4fb20, beside the top's development route | 15 passed, 0 failed, 1,462 s; mutants tile 28/30 and 20/20, top 28/30 and 17/20 | [release-1.3](release-1.3.rst) |
+| CI dry run 13, fresh clone, empty HOME | 87d610e, beside the top's development route | 15 passed, 0 failed, 1,260 s | [release-1.3](release-1.3.rst) |
