@@ -102,12 +102,13 @@ release 1.3's, measured on its RTL as the goal now reads it.
 
 Closed: the specification and interface definition, the review tables
 (the plan's and the changed clock plan's), the reference model, the RTL of
-both levels with its three changes after freeze and release 1.2's patch,
-the self-checking bench, constraints by mode for both levels, synthesis
+both levels with its three changes after freeze, release 1.2's patch and
+release 1.3's two mends (row rate after a chain of jobs, reset handshakes),
+the self-checking bench with their tests, constraints by mode for both levels, synthesis
 with scan flops and root clock gates, floorplans and power grids designed
-from the data flow and the bump array, both levels through routing, ECO,
-GDS and hand-off views from one clean run, both levels signed off in that
-run with the release bars, Liberty views true to their netlists at both
+from the data flow and the bump array, both levels of release 1.1 through routing,
+ECO, GDS and hand-off views from one clean run, both levels signed off in
+that run with the release bars, Liberty views true to their netlists at both
 levels with two checks that judge them, the integration notes, and the
 project's own checks, each seen to fail on a bad input
 ([runs/clock-plan.rst](runs/clock-plan.rst),
