@@ -81,8 +81,14 @@ export POST_RESIZE_TCL         = $(TILE_FLOW_DIR)/resize.tcl
 export TILE_SCAN_MAX_LENGTH    = 300
 export TILE_SYNC_FIRST_STAGE   = *reset_sync*stage_n*
 export SETUP_SLACK_MARGIN      = 0
-# Hold inside the tile reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN       = 10
+# Hold inside the tile reads a few ps worse in flat timing than alone, so
+# the tile's ECO holds 6 ps (tile.mk, tile-final). Detailed routing took
+# about 6 ps more off the worst hold path: with a margin of 10 here the
+# routed tile had +3.99 ps at FF, and the ECO's 3 hold buffers made the
+# router route the whole tile again, about 100 minutes (development run
+# of 0f4ce22, runs/release-1.3.rst). The margin allows for both, so that
+# the ECO can keep the routing and swap threshold flavours only.
+export HOLD_SLACK_MARGIN       = 16
 
 # ------------------------------------------------------------
 # Clock tree
