@@ -777,6 +777,40 @@ package lku_stimulus_pkg;
     // ============================================================
     // Jobs back to back
     // ============================================================
+    // Rows and entries whose v0 equals the low limb of z, differs from it in one bit or is one above or below it,
+    // so that z(0) - v0 carries through a run of nearly every bit. A limb of z with a single zero bit would make one
+    // of them p, so it is drawn again. The other limbs of z are nonzero, which keeps every denominator of the
+    // one-value job nonzero.
+    function void near_z_job(input int used_values);
+      m31_t low;
+      m31_t values [$];
+
+      do begin
+        low = m31_t'($urandom_range(P - 2, 1));
+      end while ($countones(low) == 30);
+      values.push_back(low);
+      values.push_back(low - 31'd1);
+      values.push_back(low + 31'd1);
+      for (int position = 0; position < 31; position++) begin
+        values.push_back(low ^ (31'd1 << position));
+      end
+
+      open_job(values.size(), values.size(), used_values);
+      z.a.re = low;
+      z.a.im = random_nonzero();
+      z.b.re = random_nonzero();
+      z.b.im = random_nonzero();
+      foreach (values[entry]) begin
+        tuple_v0[table_indices[entry]] = values[entry];
+      end
+      send_challenges(1'($urandom_range(1, 0)));
+      foreach (table_indices[entry]) begin
+        send(row_packet(table_indices[entry]));
+      end
+      send_table();
+      intend('0, 1);
+    endfunction
+
     function void job_sequence();
       int unit_index;
       int scaled_index;
@@ -825,6 +859,10 @@ package lku_stimulus_pkg;
       send_rows(64);
       send_table();
       intend('0, 1);
+
+      // v0 at and next to the low limb of z
+      near_z_job(1);
+      near_z_job(3);
 
       // Each window holds one row of denominator r and seven of denominator 1. The norm of the window
       // product is r^4 = 1 / (2^28 - 1), so its exponentiation ends on a value whose 28 low bits are set.
