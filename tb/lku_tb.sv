@@ -35,6 +35,10 @@ module lku_tb;
   localparam int TERM_PUSH [8]     = '{337, 349, 356, 364, 371, 379, 382, 386};
   localparam int TERM_OUT_CYCLES   = 7;    // term register, spine stage, collector
 
+  // windows dealt to free tiles of column 0, offered this many cycles into a period of tile 0
+  localparam int WINDOW_A_OFFER = 32;     // the second challenge period
+  localparam int WINDOW_B_OFFER = 64;     // the first period of window A
+
   // window multiply count
   localparam real WINDOW_MULTIPLIES = 341.0;
   localparam real WINDOW_ROWS       = 8.0;
@@ -124,6 +128,13 @@ module lku_tb;
   int          first_sum_rows        = 0;
   longint      first_challenge_cycle = -1;
 
+  // first row sum of a window dealt to an idle tile
+  int unsigned row_beats         = 0;
+  int unsigned watched_row       = 0;
+  longint      watched_row_cycle = -1;
+  int unsigned watched_sum       = 0;
+  longint      challenge_cycle   = -1;
+
   // rate of one job
   int unsigned status_beats    = 0;
   logic        probing         = 1'b0;
@@ -176,6 +187,7 @@ module lku_tb;
     // workload figures
     if (got[127:124] == BEAT_ROW_SUM) begin
       row_sum_beats++;
+      check_window_sum();
       if (row_sum_beats == PEAK_FIRST_ROW) begin
         peak_start_cycle = cycle;
         peak_start_time = $realtime;
@@ -221,6 +233,23 @@ module lku_tb;
     first_sum_rows = 0;
   endtask
 
+  // A window whose last row is taken in cycle r starts in an idle tile of column 0 at r + 9 and sends its terms once
+  // the last is pushed, as the first window after the challenges does.
+  task automatic check_window_sum();
+    longint expected;
+
+    if (watched_sum == 0 || row_sum_beats != watched_sum) begin
+      return;
+    end
+
+    expected = watched_row_cycle + TILE_INPUT_CYCLES + TILE_START_CYCLES + TERM_PUSH[7] + TERM_OUT_CYCLES;
+    if (watched_row_cycle < 0 || cycle != expected) begin
+      fail($sformatf("ROW_SUM %0d, first of a window dealt to an idle tile: at cycle %0d, expected at %0d",
+                     watched_sum, cycle, expected));
+    end
+    watched_sum = 0;
+  endtask
+
   task automatic take_input_beat();
     if (!(s_axis_tvalid && s_axis_tready)) begin
       return;
@@ -228,6 +257,16 @@ module lku_tb;
 
     input_beats++;
     progress_cycle = cycle;
+    if (challenge_cycle < 0
+        && (s_axis_tdata[127:124] == KIND_CHAL_Z || s_axis_tdata[127:124] == KIND_CHAL_ALPHA)) begin
+      challenge_cycle = cycle;
+    end
+    if (s_axis_tdata[127:124] == KIND_ROW) begin
+      row_beats++;
+      if (row_beats == watched_row) begin
+        watched_row_cycle = cycle;
+      end
+    end
     if (probing && s_axis_tdata[127:124] == KIND_ROW) begin
       probe_rows++;
       if (probe_rows == CHAIN_FIRST_ROW) begin
@@ -807,6 +846,49 @@ module lku_tb;
   // ============================================================
   // Windows
   // ============================================================
+  // The challenges of a job on an idle engine free every tile at phase 0 of its second challenge period, column 0
+  // first, so window A goes to tile 0 and starts there after both challenge periods. Tile 0 frees A's entries at
+  // phase 49 and becomes the newest free tile while A is still in flight. Window B, offered after that, must go to
+  // tile 1, which has been free since the challenges and starts B at once, and must not wait for the next period
+  // of tile 0. Both windows are offered well after the tiles become free, so that the order of freeing and not the
+  // cycle of it decides.
+  task automatic idle_tile_window();
+    int unsigned rows_before;
+    int unsigned sums_before;
+    longint      start_a;
+
+    // every tile idle
+    stimulus.gap_percent = 0;
+    ready_percent = 100;
+    wait_cycles(2 * TILE_PERIOD);
+    rows_before = row_beats;
+    sums_before = row_sum_beats;
+    challenge_cycle = -1;
+    stimulus.open_job(16, 16, 3);
+    stimulus.send_challenges(1'($urandom_range(1, 0)));
+    wait_sent();
+
+    // windows A and B
+    start_a = challenge_cycle + TILE_INPUT_CYCLES + TILE_START_CYCLES + 2 * TILE_PERIOD;
+    while (cycle < start_a - TILE_PERIOD + WINDOW_A_OFFER) begin
+      @(negedge clk);
+    end
+    stimulus.send_rows(8);
+    while (cycle < start_a + WINDOW_B_OFFER) begin
+      @(negedge clk);
+    end
+    watched_row = rows_before + 16;
+    watched_row_cycle = -1;
+    watched_sum = sums_before + 9;
+    stimulus.send_rows(8);
+    stimulus.send_table();
+    stimulus.intend('0, 1);
+    drain();
+    if (watched_sum != 0) begin
+      fail($sformatf("ROW_SUM %0d, first of window B, was not seen", watched_sum));
+    end
+  endtask
+
   task automatic test_windows();
     int rows [12] = '{1, 7, 9, 13, 17, 8, 16, 2, 15, 24, 1, 3};
     int sizes [12] = '{1, 7, 256, 1, 5, 8, 256, 3, 16, 9, 256, 2};
@@ -819,6 +901,8 @@ module lku_tb;
       stimulus.clean_job(rows[job], sizes[job], '0);
     end
     drain();
+
+    idle_tile_window();
 
     // with gaps and stalls
     stimulus.gap_percent = 20;
