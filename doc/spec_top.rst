@@ -203,9 +203,16 @@ window B, whose tile is in column c_B, is sent only after A's first term has
 arrived, in cycle T1, and no earlier than cycle T1 + n_A - latency(c_B) - 1, so
 that B's first term arrives after A's last. The collector implements the rule
 as a count of A's terms still to arrive, which must not exceed latency(c_B).
-A tile that is not ready sends later, which is always safe, and the next grant
-waits for that window's first term. With every tile ready, terms arrive in
-every cycle.
+A tile that is not ready sends later, and the next grant waits for that
+window's first term. With every tile ready, terms arrive in every cycle.
+
+A spine stage clocks a tile's return data from the tile's grant to the cycle
+after its last term. A second grant to the same tile while it still sends the
+window before would close that clock before the second window's terms, so two
+consecutive windows must never go to one tile. The design relies on the
+dealer's order (section 3.4): the next window goes to another tile whenever
+another tile is free, and a job's last window is followed by its status
+marker, which waits for every term.
 
 A grant is sent only when the term buffer has room for the whole window,
 counting the terms already buffered and those granted but not yet arrived. An
