@@ -39,6 +39,13 @@ module lku_tb;
   localparam int WINDOW_A_OFFER = 32;     // the second challenge period
   localparam int WINDOW_B_OFFER = 64;     // the first period of window A
 
+  // full-rate jobs with one host pause in the row phase
+  localparam int PAUSED_ROWS_BEFORE = 200;
+  localparam int PAUSED_ROWS_AFTER  = 120;
+  localparam int PAUSE_FIRST        = 60;
+  localparam int PAUSE_LAST         = 360;
+  localparam int PAUSE_STEP         = 60;
+
   // window multiply count
   localparam real WINDOW_MULTIPLIES = 341.0;
   localparam real WINDOW_ROWS       = 8.0;
@@ -146,7 +153,13 @@ module lku_tb;
   longint      probe_sum_end   = 0;
   int unsigned probe_last_row  = 0;
 
+  // the step under way, named in a failure where it is not empty
+  string       bench_step = "";
+
   task automatic fail(input string text);
+    if (bench_step != "") begin
+      text = {bench_step, ": ", text};
+    end
     $display("BENCH FAIL %s: %s", run_name, text);
     $error("%s", text);
     $finish;
@@ -911,6 +924,34 @@ module lku_tb;
     for (int job = 6; job < 12; job++) begin
       stimulus.clean_job(rows[job], sizes[job], '0);
     end
+
+    paused_host();
+  endtask
+
+  // The challenges of a job on an idle engine start the periods of both tiles of a column in the same cycle, so
+  // they free their windows together and the tie goes to the lower tile. A host pause of 60 to 360 cycles in the
+  // row phase can leave the lower tile holding the window dealt last at such a tie, and the next window must then
+  // not go to it (specification, sections 3.4 and 3.6). Only the sums at the ports are checked.
+  task automatic paused_host();
+    int first_after;
+
+    for (int pause = PAUSE_FIRST; pause <= PAUSE_LAST; pause += PAUSE_STEP) begin
+      drain();
+      wait_cycles(TILE_PERIOD);
+      bench_step = $sformatf("job with a host pause of %0d cycles after row %0d", pause, PAUSED_ROWS_BEFORE);
+      stimulus.gap_percent = 0;
+      ready_percent = 100;
+      stimulus.open_job(PAUSED_ROWS_BEFORE + PAUSED_ROWS_AFTER, 8, 3);
+      stimulus.send_challenges(1'b0);
+      stimulus.send_rows(PAUSED_ROWS_BEFORE);
+      first_after = stimulus.queue.size();
+      stimulus.send_rows(PAUSED_ROWS_AFTER);
+      stimulus.queue[first_after].gap = 16'(pause);
+      stimulus.send_table();
+      stimulus.intend('0, 1);
+    end
+    drain();
+    bench_step = "";
   endtask
 
   // ============================================================
