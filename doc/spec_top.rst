@@ -207,12 +207,13 @@ A tile that is not ready sends later, and the next grant waits for that
 window's first term. With every tile ready, terms arrive in every cycle.
 
 A spine stage clocks a tile's return data from the tile's grant to the cycle
-after its last term. A second grant to the same tile while it still sends the
-window before would close that clock before the second window's terms, so two
-consecutive windows must never go to one tile. The design relies on the
-dealer's order (section 3.4): the next window goes to another tile whenever
-another tile is free, and a job's last window is followed by its status
-marker, which waits for every term.
+after its last term. A grant for the tile that was granted last therefore
+waits until every term of that tile's window has arrived, since an earlier
+grant would reach the stage while the tile still sends and the stage would
+stop clocking before the new window's terms. The wait, at most the tile's
+latency, arises only when one tile is dealt two windows in a row, which the
+dealer's order (section 3.4) leaves to pauses of the host and to times when
+no other tile is free.
 
 A grant is sent only when the term buffer has room for the whole window,
 counting the terms already buffered and those granted but not yet arrived. An

@@ -140,9 +140,16 @@ module lku_collector
     assign room_used     = 6'(buffer_count) + 6'(outstanding) + 6'(marker_write);
     assign grant_fits    = room_used + 6'(head_count) + 6'd1 <= 6'(BUFFER_DEPTH);
 
+    // A spine stage stops clocking a tile's terms in the cycle after its last one, so a
+    // second window of the tile granted last waits until every term of the first is in
+    logic [2:0] granted_tile;
+    logic       tile_clear;
+
+    assign tile_clear = head_tile != granted_tile || remaining_after == 3'd0;
+
     // The next window's first term must reach the collector after the last term now on the way
     assign send_grant  = !window_empty && head_has_window && !head_granted && !waiting_after
-                         && 4'(remaining_after) <= grant_latency && grant_fits;
+                         && 4'(remaining_after) <= grant_latency && grant_fits && tile_clear;
     assign send_marker = !window_empty && head_end && (head_granted || !head_has_window) && !waiting_after
                          && remaining_after == 3'd0 && room_used < 6'(BUFFER_DEPTH) && !flags_empty;
 
@@ -155,6 +162,7 @@ module lku_collector
             current_remaining <= '0;
             head_granted      <= 1'b0;
             grant             <= '0;
+            granted_tile      <= '0;
             marker_write      <= 1'b0;
         end else begin
             pending_valid     <= send_grant || waiting_after;
@@ -162,7 +170,8 @@ module lku_collector
             marker_write      <= send_marker;
             grant             <= '0;
             if (send_grant) begin
-                grant <= TILES'(1) << head_tile;
+                grant        <= TILES'(1) << head_tile;
+                granted_tile <= head_tile;
             end
             if (send_grant && head_end) begin
                 head_granted <= 1'b1;
