@@ -164,18 +164,29 @@ unset_output_delay -clock view_clk $output_objects
 # ------------------------------------------------------------
 # Inputs: setup and hold margins against the clock pin
 # ------------------------------------------------------------
-# A port that no path passes reads a slack of 0, not none, once derates
-# are set: which port and transition a path passes is taken from the first,
-# underated, measurement, and the derated ones follow it.
+# A port that no path passes can read a slack of 0, not none: an unread
+# input (test_mode) did so at the first point of the grid. Which port and
+# transition a path passes is therefore taken from the paths that the timer
+# finds from the port, at the first, underated, measurement, and the
+# derated ones follow it.
 set_input_delay 0 -clock view_clk $input_objects
 set timed [dict create]
+
+proc has_path { port rf delay } {
+    return [expr { [llength [find_timing_paths -${rf}_from [get_ports $port] -path_delay $delay]] > 0 }]
+}
+
 proc record_inputs { label clock_slew input_slew } {
     foreach port $::inputs {
         foreach rf {rise fall} {
             set setup [port_slack $port slack_max_$rf]
             set hold [port_slack $port slack_min_$rf]
             if { $label eq "nominal" } {
-                dict set ::timed $port $rf [list [expr { $setup ne "none" }] [expr { $hold ne "none" }]]
+                set setup_timed [expr { $setup ne "none" && [has_path $port $rf max] }]
+                set hold_timed [expr { $hold ne "none" && [has_path $port $rf min] }]
+                dict set ::timed $port $rf [list $setup_timed $hold_timed]
+                if { !$setup_timed } { set setup none }
+                if { !$hold_timed } { set hold none }
             } else {
                 lassign [dict get $::timed $port $rf] setup_timed hold_timed
                 if { !$setup_timed } { set setup none }
