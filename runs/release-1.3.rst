@@ -5,7 +5,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is not yet released. Its RTL is release 1.1's with three
+Release 1.3 is not yet released. Its RTL is release 1.1's with four
 changes, so both levels are laid out again from synthesis, and one clean
 ``SIGNOFF_RELEASE=1 make signoff`` of one commit is to sign them off. This
 note gives the changes with their cause and their tests, the runs that
@@ -26,6 +26,8 @@ Dealer serves the free tile that         f773653       ``lku_dealer.sv``, ``lku_
 became free first                                      ``lku_pkg.sv``
 Stream handshakes closed by the head     fc221d0       ``lku.sv``, both modes' top constraints
 reset register
+A grant for the tile granted last waits  91f4b11       ``lku_collector.sv``
+for every term of its window
 =======================================  ============  ==============================================
 
 The first is release 1.2's patch (design review, row C6), which release
@@ -204,11 +206,92 @@ The top's detailed route on that global route was stopped with the
 session in its second optimization iteration, after 16,601 and 3,383
 violations.
 
-7. Still open
+7. Two windows in a row to one tile
+-----------------------------------
+
+A spine stage clocks a tile's return data from the tile's grant to the
+cycle after the tile's last term (``south_expected`` and ``north_expected``
+in ``lku_spine_stage.sv``). Under the strict tile order of release 1.1 no
+tile was ever granted twice in a row. With the dealer of section 2 it can
+be: the challenges start both tiles of a column in the same cycle, and
+after a pause of the host the tile dealt last and its neighbour can free
+their windows in the same cycle, when the tie goes to the lower tile
+number. The collector then granted that tile's second window while its
+first window's terms were still leaving, the stage stopped clocking after
+the first window's last term, and the second window's terms passed it
+unclocked. The sums from then on were wrong.
+
+A mutant of the dealer's age order showed the loss first, and a scratch
+probe then found it on the design itself. The probe ran random jobs, hosts
+and ``m_axis`` stalls with a monitor on the dealer, the collector and the
+spine stages, and was not kept in the repository. The bench's run
+``test=windows`` now ends with six full-rate jobs of 320 rows, each with
+one host pause of 60 to 360 cycles after row 200 (commit 8c79af3). On the
+RTL before the mend it fails at the first::
+
+    BENCH FAIL test=windows: job with a host pause of 60 cycles after row 200:
+    beat 1246: expected 1c1f57b1..., got 1866a74e...
+
+The collector now holds a grant for the tile that was granted last until
+every term of that tile's window has arrived (commit 91f4b11,
+specification, section 3.6). The following table gives the probe's figures
+over the same 60 seeds (3,000 jobs).
+
+===========================================  ================  ===============
+Figure                                       Before (8c79af3)  After (91f4b11)
+===========================================  ================  ===============
+Cycles simulated                             4.52 M            4.52 M
+Grants to one tile twice in a row, in a job  135               135
+Terms into a stage with its clock off        542               0
+Wrong beats                                  8,029             0
+===========================================  ================  ===============
+
+``signoff run signoff/lku.toml --only lock,design,bench`` on 91f4b11:
+bench 15 of 15, ``FIGURE cycles_per_row`` 2.0000.
+
+8. The clean run of 5317416
+---------------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` of commit 5317416 ran in a clean clone
+from 01:52 on 30 December and was stopped at 04:53, after the tile's views
+had failed. The step lines up to then::
+
+    01:52  PASS  tile_budget  0 min
+    02:19  PASS  top_global_route  26 min
+    02:44  PASS  tile_place  52 min
+    03:44  PASS  top_route  84 min
+    04:28  PASS  tile_layout  103 min
+    04:35  FAIL  tile_views  7 min
+    04:35  FAIL  tile_lef  0 min  SIGNOFF FAIL
+    04:35  FAIL  top_layout  0 min  not run, the tile's LEF differs from release 1.1's
+    04:50  PASS  signoff_tile_idle  21 min  SIGNOFF PARTIAL
+
+The tile's views stopped on ``test_mode``, which no logic of the tile reads
+since the clock gates' test enable moved to ``scan_en``. The view writer
+read a slack of 0 at the first point of its grid and none at the others::
+
+    PROBLEM test_mode setup rise: timed at some points of the grid only
+
+The view writer now times an input only where the timer finds a path from
+it (commit d4998e0), and ``make tile-views`` on that run's tile then wrote
+all three views. ``tile_lef`` and ``top_layout`` failed only for the
+missing LEF. Commit 5317416 also raised the tile flow's hold margin from 10
+to 16 ps, since the development route of section 6 lost about 6 ps of hold
+in detailed routing and its ECO then routed the whole tile again. In the
+clean run the flow's hold repair put in 3,727 buffers after the clock tree
+(1,865 at a margin of 10) and 232 after global routing. The route took 93
+minutes with 0 violations, and the tile's ECO found nothing to do (0 hold
+buffers, 0 swaps, worst setup slack +5.15 ps at SS), so the routing stands.
+The top's routes were clean (0 violations). The defect of section 7 was
+found while the run went on, so this run could not have been the release.
+
+9. Still open
 -------------
 
 - The clean run of release 1.3, its sign-off at both levels and its
-  records (views list, pictures, results, ``runs/signoff.csv``).
+  records (views list, pictures, results, ``runs/signoff.csv``). The top
+  must be laid out again for the mend of section 7; the tile's RTL and
+  flow are those of the run of section 8.
 - The path from the head reset register to the two ports has not been
   timed in a layout; the register also drives every synchronous reset of
   the head.
@@ -220,8 +303,12 @@ violations.
   check's bad input cannot slow the host by less than 0.1 cycles a row.
 - The scratch bench of section 2 is not in the repository; the bench's
   two chains stand for it.
-- Two mutants of release 1.3's draws survive without a better test yet
-  (CI of commit 0b4fb20): the tile's carry-propagate term in
-  ``start_limb0`` stuck at 0, and the dealer's age-order condition
-  inverted, which changes only which of two waiting free tiles gets the
-  next window.
+- Two mutants of release 1.3's draws survived the bench (CI of commit
+  0b4fb20). Commits fda4f68 and 1668e48 add tests for them: rows at and
+  next to the low limb of z in ``test=jobs``, and a window dealt while tile
+  0 is busy, which must start in the idle tile 1 at once, in
+  ``test=windows``. Each fails on its mutant applied by hand in a scratch
+  copy and passes on the design. The sign-off's mutant check has not run
+  on them yet. One of the 75 places of the carry-propagate AND in
+  ``start_limb0`` (level 4, bit 30) only turns a result of 0 into all ones,
+  which the following adds treat as zero, so no input can show it.

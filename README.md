@@ -36,7 +36,7 @@ commit ecd932c ([runs/release-1.0.rst](runs/release-1.0.rst)); its views
 fail both Liberty checks ([runs/views-1.1.rst](runs/views-1.1.rst)).
 
 **Release 1.3 is in preparation and not yet released.** Its RTL is release
-1.1's with three changes, and both levels are laid out again from synthesis:
+1.1's with four changes, and both levels are laid out again from synthesis:
 
 - Every clock gate's test enable is on `scan_en` at both levels (design
   review, row C6). This was release 1.2's patch, first applied as a
@@ -52,10 +52,19 @@ fail both Liberty checks ([runs/views-1.1.rst](runs/views-1.1.rst)).
 - The stream handshakes are closed by the last register of the head's
   reset chain, so no output depends on `rst_n` except through a register
   on `clk` (interface definition, section 8).
+- A grant for the tile that was granted last waits until every term of
+  that tile's window has arrived. With the new dealer one tile can get two
+  windows in a row (after a pause of the host), and a spine stage stopped
+  clocking that tile's terms after the first window, so the second
+  window's terms were lost (specification, section 3.6).
 
-The run records are in [runs/release-1.3.rst](runs/release-1.3.rst). The
-clean run of release 1.3 is still to come, so every layout figure below is
-release 1.1's.
+The run records are in [runs/release-1.3.rst](runs/release-1.3.rst). A
+clean run of commit 5317416 built the tile (0 router violations, no ECO
+change needed) and routed the top, and stopped at the tile's views, which
+the view writer could not write for the tile's unread `test_mode` (mended
+in d4998e0); the last change above came after it. The clean run of
+release 1.3 is still to come, so every layout figure below is release
+1.1's.
 
 ## Targets and results
 
@@ -103,7 +112,8 @@ release 1.3's, measured on its RTL as the goal now reads it.
 Closed: the specification and interface definition, the review tables
 (the plan's and the changed clock plan's), the reference model, the RTL of
 both levels with its three changes after freeze, release 1.2's patch and
-release 1.3's two mends (row rate after a chain of jobs, reset handshakes),
+release 1.3's three mends (row rate after a chain of jobs, reset handshakes,
+two windows in a row to one tile),
 the self-checking bench with their tests, constraints by mode for both levels, synthesis
 with scan flops and root clock gates, floorplans and power grids designed
 from the data flow and the bump array, both levels of release 1.1 through routing,
@@ -124,8 +134,9 @@ project's own checks, each seen to fail on a bad input
 [runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending:
 there is no `signoff/pending`. Release 1.3 is open (above): its RTL passes
 the bench at both levels with the new tests of the row rate after a chain
-of jobs and of `rst_n` falling in mid-cycle, and its layouts and sign-off
-are still to come in one clean run. Release 1.2 is not released: its ECO
+of jobs, of `rst_n` falling in mid-cycle and of host pauses that give one
+tile two windows in a row, and its layouts and sign-off are still to come
+in one clean run. Release 1.2 is not released: its ECO
 failed the sign-off's `routing` check in its clean run, and its patch is
 now part of release 1.3's RTL.
 
@@ -186,14 +197,19 @@ Open, and known limits (none of them a sign-off miss):
   no output reads; a port trace of all twelve runs beside the design found
   no difference (a scratch bench).
 - On release 1.3's RTL the draws change (CI of commit 0b4fb20: tile 28 of
-  30 and 20 of 20, top 28 of 30 and 17 of 20), and two survivors are new
-  and still lack a better test: in the tile, the carry-propagate term
+  30 and 20 of 20, top 28 of 30 and 17 of 20), with two new survivors: in
+  the tile, the carry-propagate term
   ``propagate_bits[i] & propagate_bits[source]`` stuck at 0 in
-  ``start_limb0`` (``lku_tile_arith_pkg.sv``), which only a long run of
-  propagating limb bits would show; at the top, the dealer's age order with
-  its "became free" condition inverted (``older`` in ``lku_dealer.sv``),
-  which then deals to the lowest-numbered free tile, and which changes
-  only the timing of windows when two tiles wait for rows at once. The
+  ``start_limb0`` (``lku_tile_arith_pkg.sv``); at the top, the dealer's age
+  order with its "became free" condition inverted (``older`` in
+  ``lku_dealer.sv``). The bench now has a test for each (rows at and next
+  to the low limb of z in `test=jobs`; a window dealt while tile 0 is busy,
+  which must start in the idle tile 1 at once, in `test=windows`), and
+  each fails on its mutant applied by hand in a scratch copy. The
+  sign-off's mutant check has not run on them yet. Of the 75 places where
+  that AND can stick at 0, one (level 4, bit 30) only turns a result of 0
+  into all ones, which the following adds treat as zero, so no input can
+  show it. The
   tile's output gate's test enable stuck at 0 is now set aside by the
   sign-off.
 - The tile is about three times its 25,000-cell estimate. MULTIPLIERS stays
