@@ -206,6 +206,31 @@ The top's detailed route on that global route was stopped with the
 session in its second optimization iteration, after 16,601 and 3,383
 violations.
 
+Two development runs followed the clean run of section 8, in the working
+checkout on that run's databases:
+
+- The top's ECO (``make top-eco-routed``) on the clean run's routed top,
+  with the tile's views written by ``make tile-views`` after the mend of
+  section 8. Its first pass put in 34 slew buffers (52 pins over the slew
+  limit less 10%), 294 hold buffers (234 endpoints under 10 ps at FF) and
+  206 threshold swaps, then routed the whole top again: 11,848 violations
+  after the first iteration, 57 after the sixth and 1 from the eighth on.
+  It was stopped at that point, 131 minutes after its start, to run the
+  landing checks, so its timing was not read.
+- The top of commit 91f4b11 through global route, on the budget for the
+  tile: setup +2.84 ps and hold +10.02 ps after repair, 0 overflow (the
+  top of 5317416 had +18.89 ps). The worst path at placement runs from
+  the dealer's operation queue to its age order (``older``), 18 cells,
+  with its capture clock 78 ps earlier than its launch clock. The dealer is
+  the same at both commits.
+
+A detailed route on a routed database starts again from the guides for
+every net. On the platform's small example design, ``detailed_route`` on
+its own final database, with nothing changed, gave every one of its 431
+nets a new wire length (4 violations after the first iteration against 45
+in its first route). The ECO's route therefore costs about as much as a
+first route whenever it adds a cell.
+
 7. Two windows in a row to one tile
 -----------------------------------
 
@@ -292,6 +317,15 @@ found while the run went on, so this run could not have been the release.
   records (views list, pictures, results, ``runs/signoff.csv``). The top
   must be laid out again for the mend of section 7; the tile's RTL and
   flow are those of the run of section 8.
+- The top's ECO routes the whole top again whenever it adds a cell, and
+  its first pass on the new tile's views took over two hours (section 6).
+  With the tile's 155 minutes ahead of it and the sign-offs after it, the
+  clean run does not fit in a session's landing window as it stands. The
+  top must meet the tile's hold at its own clock tree and global route
+  (a budget with the tile's new timing), so that its ECO only swaps
+  threshold flavours, as the tile's now does.
+- The top's setup margin at global route is +2.84 ps on the dealer's age
+  order (section 6).
 - The path from the head reset register to the two ports has not been
   timed in a layout; the register also drives every synchronous reset of
   the head.
@@ -312,3 +346,13 @@ found while the run went on, so this run could not have been the release.
   on them yet. One of the 75 places of the carry-propagate AND in
   ``start_limb0`` (level 4, bit 30) only turns a result of 0 into all ones,
   which the following adds treat as zero, so no input can show it.
+  On commit a276c88 (``signoff run --only lock,design,bench,mutants,
+  coverage`` at both levels, as CI runs them) the tile's draw leaves one
+  survivor (29 of 30, 20 of 20) and the top's six (27 of 30, 17 of 20).
+  The dealer's mutant survives: the sign-off inverts the condition of one
+  pair of the age order only, tiles 1 and 2 (read from the mutated
+  netlist), while the test judges the pair of tiles 0 and 1. It needs a
+  test with a third window. A new survivor, the reset of the collector's
+  ``granted_tile`` stuck off, changes nothing at the ports: the first grant
+  after a reset finds no term to arrive, so the register's value is not
+  read.

@@ -145,6 +145,10 @@ Open, and known limits (none of them a sign-off miss):
 - The top's hold slack at FF is +8.8 ps and its setup slack at SS +24.9 ps
   (flat: +24.9 ps and +6.2 ps, the latter inside the tiles): hold closes
   with little margin, on a scan path in the dealer at FF.
+- Release 1.3's clean run does not yet fit in one session: the top's ECO
+  routes the whole top again when it adds a cell, and its first pass on
+  the new tile's views took over two hours
+  ([runs/release-1.3.rst](runs/release-1.3.rst), sections 6 and 9).
 - The clean run takes about seven hours (415 minutes in the release run,
   whose flat sessions were started by hand in its checkout as soon as their
   inputs were there; [runs/release-1.1.rst](runs/release-1.1.rst), section
@@ -205,11 +209,18 @@ Open, and known limits (none of them a sign-off miss):
   ``lku_dealer.sv``). The bench now has a test for each (rows at and next
   to the low limb of z in `test=jobs`; a window dealt while tile 0 is busy,
   which must start in the idle tile 1 at once, in `test=windows`), and
-  each fails on its mutant applied by hand in a scratch copy. The
-  sign-off's mutant check has not run on them yet. Of the 75 places where
-  that AND can stick at 0, one (level 4, bit 30) only turns a result of 0
-  into all ones, which the following adds treat as zero, so no input can
-  show it. The
+  each fails on its mutant applied by hand in a scratch copy. With them
+  (commit a276c88, the function checks of CI at both levels) the tile's
+  draw leaves one survivor (29 of 30 and 20 of 20: ``term_data[114]``
+  above) and the top's six (27 of 30 and 17 of 20). The dealer's mutant
+  still survives, since the sign-off inverts the age order of tiles 1 and
+  2 only and the test judges tiles 0 and 1; it needs a test with a third
+  window. A new top survivor, the reset of the collector's
+  ``granted_tile`` stuck off, changes nothing at the ports, since the first
+  grant after a reset has no term to wait for. Of the 75 places where
+  the tile's AND can stick at 0, one (level 4, bit 30) only turns a result
+  of 0 into all ones, which the following adds treat as zero, so no input
+  can show it. The
   tile's output gate's test enable stuck at 0 is now set aside by the
   sign-off.
 - The tile is about three times its 25,000-cell estimate. MULTIPLIERS stays
