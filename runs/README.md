@@ -173,3 +173,10 @@ layout; their figures are in [function](function.rst).
 | tile LEF of the routed tile against release 1.1's | 0f4ce22's routed tile, write_abstract_lef | differs in the obstructions' south edge alone (0.751 against 0.796 um); equal once both are set to the outline; sign-off rebuilt passes on that, fails on the unprocessed LEF | [release-1.3](release-1.3.rst) |
 | CI dry run 12, fresh clone, empty HOME | 0b4fb20, beside the top's development route | 15 passed, 0 failed, 1,462 s; mutants tile 28/30 and 20/20, top 28/30 and 17/20 | [release-1.3](release-1.3.rst) |
 | CI dry run 13, fresh clone, empty HOME | 87d610e, beside the top's development route | 15 passed, 0 failed, 1,260 s | [release-1.3](release-1.3.rst) |
+| clean run, `SIGNOFF_RELEASE=1 make signoff`, clean clone | 5317416 | stopped at 04:53 after the tile's views failed on the unread `test_mode`; tile layout PASS (route 0 violations, ECO without change), top route PASS (0 violations) | [release-1.3](release-1.3.rst) |
+| bench with host pauses, before the collector's mend | 8c79af3 | `test=windows` BENCH FAIL at beat 1246 (two windows in a row to tile 0) | [release-1.3](release-1.3.rst) |
+| collector mend, bench and scratch probe | 91f4b11 | bench 15 of 15, 2.0000 cycles a row; probe 60 seeds, 4.52 M cycles: 0 unclocked terms, 0 wrong beats (542 and 8,029 before) | [release-1.3](release-1.3.rst) |
+| tile views after the view writer's mend, the clean run's tile | d4998e0 | three views written, `test_mode` without an arc | [release-1.3](release-1.3.rst) |
+| function checks of CI at both levels | a276c88 | tile: bench 15/15, coverage 99.3% / 98.7%, mutants 29/30 and 20/20; top: bench 15/15, coverage 99.7% / 99.4%, mutants 27/30 and 17/20 | [release-1.3](release-1.3.rst) |
+| top ECO on the new tile's views, first pass | clean run of 5317416's top, views of d4998e0 | 294 hold, 34 slew buffers, 206 swaps; whole top routed again, 1 violation after 131 min, stopped | [release-1.3](release-1.3.rst) |
+| top global route, collector mend | 91f4b11 | setup +2.84 ps, hold +10.02 ps, 0 overflow | [release-1.3](release-1.3.rst) |
