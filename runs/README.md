@@ -180,3 +180,4 @@ layout; their figures are in [function](function.rst).
 | function checks of CI at both levels | a276c88 | tile: bench 15/15, coverage 99.3% / 98.7%, mutants 29/30 and 20/20; top: bench 15/15, coverage 99.7% / 99.4%, mutants 27/30 and 17/20 | [release-1.3](release-1.3.rst) |
 | top ECO on the new tile's views, first pass | clean run of 5317416's top, views of d4998e0 | 294 hold, 34 slew buffers, 206 swaps; whole top routed again, 1 violation after 131 min, stopped | [release-1.3](release-1.3.rst) |
 | top global route, collector mend | 91f4b11 | setup +2.84 ps, hold +10.02 ps, 0 overflow | [release-1.3](release-1.3.rst) |
+| CI dry run 14, fresh clone, empty HOME | a276c88 | 15 passed, 0 failed, 1,402 s | [release-1.3](release-1.3.rst) |
