@@ -78,7 +78,7 @@ release 1.3's, measured on its RTL as the goal now reads it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Row rate, cycles a row x multipliers | at most 6.0 | 6.00 (2.000 x 3), the sustained rate from ROW_SUM 512 to ROW_SUM 1792 of the workload; the goal `row_rate` passes | bench `test=workload` in `signoff run signoff/lku.toml --only bench,goals` (release 1.3's RTL, before layout) | db577ca |
+| Row rate, cycles a row x multipliers | at most 6.0 | 6.00 (2.000 x 3), the sustained rate from ROW_SUM 512 to ROW_SUM 1792 of the workload; the goal `row_rate` passes | bench `test=workload` in `signoff run signoff/lku.toml --only bench,goals` (release 1.3's RTL, before layout); after the collector's mend, `FIGURE cycles_per_row` 2.0000 again in `signoff run signoff/lku.toml --only lock,design,bench` (bench 15 of 15; the goal was not run there) | db577ca; 91f4b11 |
 | Bench, both levels | every run passes | 15 of 15 bench items on the RTL and 24 of 24 gate-level items on the synthesized and final netlists, at each level | release run | 1f05c22 |
 | Mutants | 85% of all, 70% of control | tile 93.3% (28 of 30) and 100% (20 of 20), top 93.3% (28 of 30) and 90.0% (18 of 20); survivors listed under Status | release run | 1f05c22 |
 | Coverage, lines and branches | 90% each | tile 99.3% and 98.7%, top 99.7% and 99.4% | release run | 1f05c22 |

@@ -181,3 +181,4 @@ layout; their figures are in [function](function.rst).
 | top ECO on the new tile's views, first pass | clean run of 5317416's top, views of d4998e0 | 294 hold, 34 slew buffers, 206 swaps; whole top routed again, 1 violation after 131 min, stopped | [release-1.3](release-1.3.rst) |
 | top global route, collector mend | 91f4b11 | setup +2.84 ps, hold +10.02 ps, 0 overflow | [release-1.3](release-1.3.rst) |
 | CI dry run 14, fresh clone, empty HOME | a276c88 | 15 passed, 0 failed, 1,402 s | [release-1.3](release-1.3.rst) |
+| detailed route on a routed database, the platform's small example design, scratch | outside the project (probe script not kept) | with nothing changed, all 431 nets get a new wire length (4 violations after the first iteration, 45 in the first route): an ECO that adds a cell routes the whole design again | [release-1.3](release-1.3.rst) |
