@@ -35,9 +35,10 @@ module lku_tb;
   localparam int TERM_PUSH [8]     = '{337, 349, 356, 364, 371, 379, 382, 386};
   localparam int TERM_OUT_CYCLES   = 7;    // term register, spine stage, collector
 
-  // windows dealt to free tiles of column 0, offered this many cycles into a period of tile 0
-  localparam int WINDOW_A_OFFER = 32;     // the second challenge period
-  localparam int WINDOW_B_OFFER = 64;     // the first period of window A
+  // windows dealt to free tiles, offered this many cycles into a period of the tile that took the window before
+  localparam int WINDOW_A_OFFER = 32;     // the second challenge period of tile 0
+  localparam int WINDOW_B_OFFER = 64;     // the first period of window A on tile 0
+  localparam int WINDOW_C_OFFER = 64;     // the first period of window B on tile 1
 
   // full-rate jobs with one host pause in the row phase
   localparam int PAUSED_ROWS_BEFORE = 200;
@@ -135,12 +136,13 @@ module lku_tb;
   int          first_sum_rows        = 0;
   longint      first_challenge_cycle = -1;
 
-  // first row sum of a window dealt to an idle tile
-  int unsigned row_beats         = 0;
-  int unsigned watched_row       = 0;
-  longint      watched_row_cycle = -1;
-  int unsigned watched_sum       = 0;
-  longint      challenge_cycle   = -1;
+  // first row sums of windows dealt to idle tiles
+  int unsigned row_beats             = 0;
+  int unsigned watched_row [2]       = '{0, 0};
+  longint      watched_row_cycle [2] = '{-1, -1};
+  int unsigned watched_sum [2]       = '{0, 0};
+  int          watched_column [2]    = '{0, 0};
+  longint      challenge_cycle       = -1;
 
   // rate of one job
   int unsigned status_beats    = 0;
@@ -247,20 +249,22 @@ module lku_tb;
   endtask
 
   // A window whose last row is taken in cycle r starts in an idle tile of column 0 at r + 9 and sends its terms once
-  // the last is pushed, as the first window after the challenges does.
+  // the last is pushed, as the first window after the challenges does. A tile of column c is c spine stages
+  // further out, so both its rows and its terms take c cycles more.
   task automatic check_window_sum();
     longint expected;
 
-    if (watched_sum == 0 || row_sum_beats != watched_sum) begin
-      return;
+    foreach (watched_sum[watch]) begin
+      if (watched_sum[watch] != 0 && row_sum_beats == watched_sum[watch]) begin
+        expected = watched_row_cycle[watch] + TILE_INPUT_CYCLES + TILE_START_CYCLES + TERM_PUSH[7] + TERM_OUT_CYCLES
+                   + 2 * watched_column[watch];
+        if (watched_row_cycle[watch] < 0 || cycle != expected) begin
+          fail($sformatf("ROW_SUM %0d, first of a window on an idle tile of column %0d: at cycle %0d, expected at %0d",
+                         watched_sum[watch], watched_column[watch], cycle, expected));
+        end
+        watched_sum[watch] = 0;
+      end
     end
-
-    expected = watched_row_cycle + TILE_INPUT_CYCLES + TILE_START_CYCLES + TERM_PUSH[7] + TERM_OUT_CYCLES;
-    if (watched_row_cycle < 0 || cycle != expected) begin
-      fail($sformatf("ROW_SUM %0d, first of a window dealt to an idle tile: at cycle %0d, expected at %0d",
-                     watched_sum, cycle, expected));
-    end
-    watched_sum = 0;
   endtask
 
   task automatic take_input_beat();
@@ -276,8 +280,10 @@ module lku_tb;
     end
     if (s_axis_tdata[127:124] == KIND_ROW) begin
       row_beats++;
-      if (row_beats == watched_row) begin
-        watched_row_cycle = cycle;
+      foreach (watched_row[watch]) begin
+        if (row_beats == watched_row[watch]) begin
+          watched_row_cycle[watch] = cycle;
+        end
       end
     end
     if (probing && s_axis_tdata[127:124] == KIND_ROW) begin
@@ -859,16 +865,19 @@ module lku_tb;
   // ============================================================
   // Windows
   // ============================================================
-  // The challenges of a job on an idle engine free every tile at phase 0 of its second challenge period, column 0
-  // first, so window A goes to tile 0 and starts there after both challenge periods. Tile 0 frees A's entries at
-  // phase 49 and becomes the newest free tile while A is still in flight. Window B, offered after that, must go to
-  // tile 1, which has been free since the challenges and starts B at once, and must not wait for the next period
-  // of tile 0. Both windows are offered well after the tiles become free, so that the order of freeing and not the
-  // cycle of it decides.
+  // The challenges of a job on an idle engine free every tile at phase 0 of its second challenge period. At the
+  // dealer a tile of column c frees 2c cycles after those of column 0, and the two tiles of a column free together
+  // and queue in tile order, so the tiles are then free from the oldest in the order 0 to 7. Window A goes to tile 0
+  // and starts there after both challenge periods. Tile 0 frees A's entries at phase 49 and becomes the newest free
+  // tile while A is still in flight. Window B, offered after that, must go to tile 1 and start at once, and must not
+  // wait for the next period of tile 0. Tile 1 then frees B's entries at phase 49 of B, so window C, offered after
+  // that, must go to tile 2 in column 1, now the oldest free tile, and start there at once. Every window is offered
+  // well after the tiles become free, so that the order of freeing and not the cycle of it decides.
   task automatic idle_tile_window();
     int unsigned rows_before;
     int unsigned sums_before;
     longint      start_a;
+    longint      start_b;
 
     // every tile idle
     stimulus.gap_percent = 0;
@@ -877,28 +886,46 @@ module lku_tb;
     rows_before = row_beats;
     sums_before = row_sum_beats;
     challenge_cycle = -1;
-    stimulus.open_job(16, 16, 3);
+    stimulus.open_job(24, 16, 3);
     stimulus.send_challenges(1'($urandom_range(1, 0)));
     wait_sent();
 
-    // windows A and B
+    // window A to tile 0
     start_a = challenge_cycle + TILE_INPUT_CYCLES + TILE_START_CYCLES + 2 * TILE_PERIOD;
     while (cycle < start_a - TILE_PERIOD + WINDOW_A_OFFER) begin
       @(negedge clk);
     end
     stimulus.send_rows(8);
+
+    // window B to tile 1
     while (cycle < start_a + WINDOW_B_OFFER) begin
       @(negedge clk);
     end
-    watched_row = rows_before + 16;
-    watched_row_cycle = -1;
-    watched_sum = sums_before + 9;
+    watched_row[0] = rows_before + 16;
+    watched_row_cycle[0] = -1;
+    watched_sum[0] = sums_before + 9;
+    watched_column[0] = 0;
+    stimulus.send_rows(8);
+    wait_sent();
+
+    // window C to tile 2
+    start_b = watched_row_cycle[0] + TILE_INPUT_CYCLES + TILE_START_CYCLES;
+    while (cycle < start_b + WINDOW_C_OFFER) begin
+      @(negedge clk);
+    end
+    watched_row[1] = rows_before + 24;
+    watched_row_cycle[1] = -1;
+    watched_sum[1] = sums_before + 17;
+    watched_column[1] = 1;
     stimulus.send_rows(8);
     stimulus.send_table();
     stimulus.intend('0, 1);
     drain();
-    if (watched_sum != 0) begin
-      fail($sformatf("ROW_SUM %0d, first of window B, was not seen", watched_sum));
+    if (watched_sum[0] != 0) begin
+      fail($sformatf("ROW_SUM %0d, first of window B, was not seen", watched_sum[0]));
+    end
+    if (watched_sum[1] != 0) begin
+      fail($sformatf("ROW_SUM %0d, first of window C, was not seen", watched_sum[1]));
     end
   endtask
 
