@@ -213,9 +213,14 @@ Open, and known limits (none of them a sign-off miss):
   (commit a276c88, the function checks of CI at both levels) the tile's
   draw leaves one survivor (29 of 30 and 20 of 20: ``term_data[114]``
   above) and the top's six (27 of 30 and 17 of 20). The dealer's mutant
-  still survives, since the sign-off inverts the age order of tiles 1 and
-  2 only and the test judges tiles 0 and 1; it needs a test with a third
-  window. A new top survivor, the reset of the collector's
+  (the "became free" condition inverted where ``older[i][j]`` is set) then
+  still survived. Commit 00998c6 adds a third window to the test: after
+  tile 1 has freed window B's entries, window C must go to tile 2 and
+  start there at once. It fails on the inversion for tiles 1 and 2 applied
+  by hand in a scratch copy, and the top's draw on that commit (`signoff
+  run signoff/lku.toml --only mutants`) catches the dealer's mutant in
+  `test=windows`: 27 of 30 and 18 of 20, with five survivors. A new top
+  survivor, the reset of the collector's
   ``granted_tile`` stuck off, changes nothing at the ports, since the first
   grant after a reset has no term to wait for. Of the 75 places where
   the tile's AND can stick at 0, one (level 4, bit 30) only turns a result
@@ -223,6 +228,12 @@ Open, and known limits (none of them a sign-off miss):
   can show it. The
   tile's output gate's test enable stuck at 0 is now set aside by the
   sign-off.
+- The dealer sends the first beat of a window when any tile is free, to
+  the oldest free tile that the age order names, without a check of that
+  tile's credits. The order names exactly one such tile while it is
+  consistent, as the RTL keeps it. A fault that broke the order (the
+  mutant above is one) sends the window to tile 0 with no credit left and
+  loses rows instead of stalling.
 - The tile is about three times its 25,000-cell estimate. MULTIPLIERS stays
   at 3, although two multipliers would come nearer the estimate; the reason is
   in [runs/trial-synthesis.rst](runs/trial-synthesis.rst).
