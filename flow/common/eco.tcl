@@ -272,6 +272,21 @@ for { set round 0 } { $round < $::env(ECO_SWAP_ROUNDS) } { incr round } {
 report_worst_slack -max
 utl::info FLW 984 "Swapped $swapped cells to a faster threshold flavour."
 
+# The nets of the source's leftover route violations, routed with the
+# ECO's own nets where the route is local
+set routed_locally 0
+set leftover [dict create]
+if { [env_var_exists_and_non_empty ECO_LOCAL_ROUTE_ROUNDS] } {
+  source $::env(COMMON_FLOW_DIR)/eco_rounds.tcl
+  if { [env_var_exists_and_non_empty ECO_SOURCE_DRC] } {
+    set leftover [eco_report_nets $block $::env(ECO_SOURCE_DRC)]
+  }
+  utl::info FLW 977 "[dict size $leftover] nets of the source's route violations."
+  if { [dict size $leftover] > 0 } {
+    start_reroute
+  }
+}
+
 # A threshold swap keeps the cell's layout and pins, so with no new cell
 # the routed wires stand as they are and only the GDS is written again.
 if { $::reroute } {
@@ -299,6 +314,7 @@ if { $::reroute } {
   # global route plans only nets whose pins changed, so a wire taken from any
   # other net would leave it open.
   set changed 0
+  set changed_nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [flavourless [[$inst getMaster] getName]] [$inst getLocation]]
@@ -308,8 +324,11 @@ if { $::reroute } {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        dict set changed_nets [$net getName] $net
+        if { [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
   }
@@ -318,34 +337,72 @@ if { $::reroute } {
   # Access points as the flow's global route stage finds them. Without them
   # the router found none on untouched pins (DRT-1231).
   pin_access
-  global_route -end_incremental
-  detailed_route -droute_end_iter 64 -verbose 1
 
-  # Every signal net with more than one pin must be routed.
-  set unrouted {}
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-      continue
+  # A route of the whole top takes about two hours, so the top routes only
+  # the changed nets, and the nets of the source's own leftover route
+  # violations, with every other wire held (eco_rounds.tcl). Where that
+  # local route fails, the whole design is routed as below.
+  if { [env_var_exists_and_non_empty ECO_LOCAL_ROUTE_ROUNDS] } {
+    set route [dict merge $changed_nets $leftover]
+    set results $::env(RESULTS_DIR)
+    set stem $::env(ECO_LOCAL_STEM)
+    set local_log [open $results/${stem}.txt w]
+    proc local_note { text } {
+      puts $::local_log $text
+      puts $text
     }
-    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
-      continue
+    local_note "[dict size $route] nets to route: [lsort [dict keys $route]]"
+    write_db $results/${stem}_pins.odb
+    if { [catch { eco_route_rounds $block $results/${stem}_pins.odb $route $results $stem \
+                    $::env(ECO_LOCAL_ROUTE_ROUNDS) $::env(ECO_CHECK_STRIP_UM) local_note } routed] } {
+      local_note "local route failed, the whole design is routed: $routed"
+    } else {
+      local_note "local route: $routed"
+      set routed_locally 1
     }
-    if { [$net getWire] == "NULL" } {
-      lappend unrouted [$net getName]
-    }
+    close $local_log
+    file delete -force $results/${stem}_pins.odb
   }
-  if { [llength $unrouted] > 0 } {
-    utl::error FLW 985 "[llength $unrouted] nets are not routed after the ECO's route: [lrange $unrouted 0 9]"
-  }
-  utl::info FLW 986 "Every signal net is routed."
 
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  if { $routed_locally } {
+    # The fill goes in on the locally routed database, in a session of its own
+    set ::env(ECO_FILL_IN) $routed
+    set ::env(ECO_FILL_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
+    eco_session $::env(COMMON_FLOW_DIR)/eco_fill.tcl $::env(RESULTS_DIR)/$::env(ECO_LOCAL_STEM)_fill.log
+    file delete -force $routed
+    utl::info FLW 976 "Changed nets routed locally; fill placed on the routed database."
+  } else {
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 1
+
+    # Every signal net with more than one pin must be routed.
+    set unrouted {}
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+        continue
+      }
+      if { [$net getWire] == "NULL" } {
+        lappend unrouted [$net getName]
+      }
+    }
+    if { [llength $unrouted] > 0 } {
+      utl::error FLW 985 "[llength $unrouted] nets are not routed after the ECO's route: [lrange $unrouted 0 9]"
+    }
+    utl::info FLW 986 "Every signal net is routed."
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+  }
 } else {
   utl::info FLW 983 "No new cells: the routing stands; only threshold flavours changed."
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if { !($::reroute && $routed_locally) } {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

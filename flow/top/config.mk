@@ -102,7 +102,15 @@ export TOP_SYNC_FIRST_STAGE    = *u_reset_sync.stage_n*
 export TOP_SCAN_EXCLUDE        = *u_reset_sync.reset_sync_n*
 export POST_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/detail_place.tcl
 export SETUP_SLACK_MARGIN      = 0
-export HOLD_SLACK_MARGIN       = 10
+# Detailed routing moves hold and slew away from the estimates that the
+# repairs judge. At 10 ps of hold margin and none on slew, the routed top
+# left 99 endpoints under the ECO's 10 ps at FF and 79 pins over its slew
+# bar (release 1.1), and each buffer that the ECO put in routed the whole
+# top again. The margins below leave room for that drift, so that the ECO
+# only swaps threshold flavours.
+export HOLD_SLACK_MARGIN       = 18
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 
 # ------------------------------------------------------------
 # Clock tree
@@ -138,9 +146,12 @@ export SKIP_REPORT_METRICS     = 1
 # The detailed route fell from 24,906 violations after its first pass to 97
 # after its thirteenth, and then held at about 96 for each further pass of
 # about five minutes (top run 12): shorts on M3 between signal wires and the
-# grid's M2-to-M7 via stacks at the spine's west end. It stops after ten
-# passes, and what is left is reported as sign-off's routing and drc items.
-export DETAILED_ROUTE_END_ITERATION = 10
+# grid's M2-to-M7 via stacks at the spine's west end. From the sixth pass
+# on the router works on stubborn tiles, and its memory grew from 13.6 to
+# 28.6 GB (peak 31.2 GB) while 14 violations became 3 (top development run
+# of 30 December). The route stops after five passes, and the ECO routes
+# the nets of what is left again with every other wire held.
+export DETAILED_ROUTE_END_ITERATION = 5
 # The static drop is judged at sign-off from the bumps, not from the flow's
 # own estimate, which feeds every strap of the top layer.
 export PWR_NETS_VOLTAGES       =

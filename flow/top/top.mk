@@ -94,14 +94,20 @@ TOP_ECO_REPAIR_DESIGN ?= 1
 # extraction and mends only what is over its bars: drivers within 3% of the
 # slew limit go a flavour faster, a pin still over the limit less 1% gets a
 # buffer, an endpoint under 2 ps of hold slack a delay buffer. A buffer
-# means routing again (about 45 minutes); where none is needed the routing
-# stands and the pass takes minutes.
+# means routing its nets again; where none is needed the routing stands and
+# the pass takes minutes.
 TOP_ECO_COMMON = ECO_SDC=$(TOP_ROOT)/constraints/lku.sdc \
 	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SETUP_MARGIN=5 \
 	  ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN) ECO_SWAP_ROUNDS=5 ECO_SWAP_PATHS=50 \
 	  ECO_SLEW_LIMIT_PS=320 ECO_SLEW_SWAP_MARGIN=3
-TOP_ECO_PASS1  = $(TOP_ECO_COMMON) ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
-TOP_ECO_PASS2  = $(TOP_ECO_COMMON) ECO_SLEW_MARGIN=1 ECO_HOLD_MARGIN=2
+# New cells are routed locally, with every other wire held, in at most six
+# rounds (flow/common/eco_rounds.tcl); the first pass also routes the nets
+# of the detailed route's leftover violations.
+TOP_ECO_LOCAL  = ECO_LOCAL_ROUTE_ROUNDS=6 ECO_CHECK_STRIP_UM=100 ECO_ROUTING_LAYERS=M2-M7
+TOP_ECO_PASS1  = $(TOP_ECO_COMMON) $(TOP_ECO_LOCAL) ECO_LOCAL_STEM=eco_local \
+	  ECO_SOURCE_DRC=$(TOP_WORK)/reports/asap7/lku/base/5_route_drc.rpt \
+	  ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+TOP_ECO_PASS2  = $(TOP_ECO_COMMON) $(TOP_ECO_LOCAL) ECO_LOCAL_STEM=eco_2_local ECO_SLEW_MARGIN=1 ECO_HOLD_MARGIN=2
 
 top-final: top-eco
 	$(TOP_MERGE)
@@ -132,16 +138,20 @@ top-eco: top-route
 top-eco-routed:
 	$(top_eco_steps)
 
-# The top's budget for the tile: release 1.1's committed views, with the
-# LEF's obstructions over the outline as every tile LEF now has them. The
+# The top's budget for the tile: the Liberty views in flow/top/tile_budget,
+# written by make tile-views on the tile that the current tile RTL and flow
+# build, and release 1.1's LEF with its obstructions over the outline, as
+# every tile LEF now has them. The top's own repairs then meet the new
+# tile's boundary timing, so its ECO finds no hold or slew to buffer. The
 # committed budget LEF is what the top's sign-off holds the new tile's
 # against (check rebuilt), so the flow stops when they differ.
 TILE_BUDGET = $(TOP_ROOT)/build/tile_budget
+TILE_BUDGET_VIEWS = $(TOP_DIR)/tile_budget
 
 tile-budget:
 	mkdir -p $(TILE_BUDGET)
-	cp $(TOP_ROOT)/eco/release-1.1/lku_tile/*.lib $(TOP_ROOT)/eco/release-1.1/lku_tile/*.txt \
-	  $(TOP_ROOT)/eco/release-1.1/lku_tile/lku_tile.lef $(TILE_BUDGET)/
+	cp $(TILE_BUDGET_VIEWS)/*.lib $(TILE_BUDGET_VIEWS)/*.txt $(TILE_BUDGET)/
+	cp $(TOP_ROOT)/eco/release-1.1/lku_tile/lku_tile.lef $(TILE_BUDGET)/
 	python3 $(TOP_ROOT)/flow/common/lef_outline_obs.py $(TILE_BUDGET)/lku_tile.lef
 	cmp $(TILE_BUDGET)/lku_tile.lef $(TOP_ROOT)/flow/top/tile_budget.lef || \
 	  { echo "tile-budget: $(TILE_BUDGET)/lku_tile.lef differs from flow/top/tile_budget.lef"; exit 1; }
