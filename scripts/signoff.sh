@@ -8,9 +8,9 @@
 #
 # Two pipelines run side by side within 15 cores and 47 GB. The tile is
 # built to GDS, then its views and its sign-offs follow. The top is placed,
-# its clock tree built and routed on the committed tile views of release
-# 1.1, whose outline and pins the tile keeps, so that it need not wait for
-# the tile. The top's timing ECO, its merge with the tile's GDS and
+# its clock tree built and routed on the tile's committed budget (make
+# tile-budget), whose outline and pins the tile keeps, so that it need not
+# wait for the tile. The top's timing ECO, its merge with the tile's GDS and
 # everything after run on the new tile's views and GDS.
 # A step that needs much memory asks scripts/memory_slot.py for its peak,
 # and starts only when that fits beside the steps already running.
@@ -89,7 +89,7 @@ make_quiet="make --no-print-directory"
     step tile_place      $make_quiet tile-grt
     slot 27.5 tile_layout $make_quiet tile-final
 
-    # The views feed the top's ECO. The top was placed on release 1.1's
+    # The views feed the top's ECO. The top was placed on the budget's
     # tile LEF, so the new one must equal it before the ECO starts.
     (
         step tile_views  $make_quiet tile-views
@@ -113,7 +113,7 @@ make_quiet="make --no-print-directory"
 tile_pipeline=$!
 
 # ------------------------------------------------------------
-# Top: layout on release 1.1's tile views, ECO on the new ones
+# Top: layout on the tile's budget, ECO on the new tile's views
 # ------------------------------------------------------------
 step tile_budget        $make_quiet tile-budget
 step top_global_route   $make_quiet top-grt TILE_ABSTRACT="$release_views"
@@ -122,7 +122,7 @@ after tile_lef
 if has_passed tile_lef; then
     slot 36 top_layout  $make_quiet top-eco-routed
 else
-    line="FAIL  top_layout  0 min  not run, the tile's LEF differs from release 1.1's (log: $log/tile_lef.log)"
+    line="FAIL  top_layout  0 min  not run, the tile's LEF differs from the budget's (log: $log/tile_lef.log)"
     echo "$line" > "$log/top_layout.result"
     echo "$(date +%H:%M)  $line"
 fi

@@ -128,8 +128,7 @@ top-eco: top-route
 	$(top_eco_steps)
 
 # The ECO alone, on the routed database as it stands. make signoff routes the
-# top on the committed tile views of release 1.1 and runs the ECO on the new
-# tile's views. Given a LEF newer than the floorplan, top-eco's prerequisites
+# top on the tile's budget and runs the ECO on the new tile's views. Given a LEF newer than the floorplan, top-eco's prerequisites
 # would build the top again from its floorplan.
 # The ECO times the tiles with the Liberty views under TILE_ABSTRACT, but
 # keeps the tile master that the routed database holds, which the floorplan

@@ -266,8 +266,9 @@ The tile is built to GDS with its hold ECO (`make tile-final`), and its
 views are written from the final database (`make tile-views`). The top does
 not wait for them. Its placement, clock tree, global route and detailed
 route are built on a budget for the tile (`make tile-budget`): the
-committed copies of release 1.1's tile views (`eco/release-1.1/lku_tile`),
-with the LEF's obstructions set to the tile's outline
+Liberty views in `flow/top/tile_budget`, which `make tile-views` wrote on
+the tile that the current tile RTL and flow build, and release 1.1's LEF
+(`eco/release-1.1/lku_tile`) with its obstructions set to the tile's outline
 (`flow/common/lef_outline_obs.py`, committed result
 `flow/top/tile_budget.lef`). Every tile LEF is written that way, since the
 obstructions that `write_abstract_lef -bloat_occupied_layers` gives follow
@@ -281,7 +282,10 @@ against the new tile's (check `rebuilt`, run as the step `tile_lef` as soon
 as the tile's views exist), and the top's timing ECO in two passes (`make
 top-eco-routed`) runs only when the two are equal. The ECO times the tiles
 with their new Liberty views, while the top's database keeps the tile
-master that it was placed with. `make top-merge` then draws the new tile's
+master that it was placed with. It routes the nets of its new cells, and
+in its first pass those of the detailed route's leftover violations, with
+every other wire held (`flow/common/eco_rounds.tcl`), and routes the whole
+top again only where that fails. `make top-merge` then draws the new tile's
 GDS into the top's. Each level's sign-off runs first with `--record` on the
 checks that give the recorded figures, which writes them to
 `runs/signoff.csv`, and then with the release bars. The top's runs read the
@@ -294,8 +298,8 @@ levels' sign-off outputs (`flat-timing`, `clock-window`, `power-check`,
 `tile-liberty-check` and `lku-liberty-check`). Memory is shared by a ledger
 of each large step's measured peak (`scripts/memory_slot.py`, 46 GB in
 all), so nothing outside the run needs to hold or start a step. The two
-detailed routes run side by side, and the top's ECO (36 GB) runs with small
-steps only. With `SIGNOFF_RELEASE=1` both levels' sign-offs run with the
+detailed routes run side by side, and the top's ECO (36 GB, the peak of
+its fallback route of the whole top) runs with small steps only. With `SIGNOFF_RELEASE=1` both levels' sign-offs run with the
 release bars, and without it they run with the normal bars and without the
 recording runs. Each step's log is in `build/signoff_run/`, and the last
 line gives the count of passed and failed steps and the minutes taken.
