@@ -310,22 +310,95 @@ buffers, 0 swaps, worst setup slack +5.15 ps at SS), so the routing stands.
 The top's routes were clean (0 violations). The defect of section 7 was
 found while the run went on, so this run could not have been the release.
 
-9. Still open
--------------
+9. The top's margins, its budget and a local ECO route
+------------------------------------------------------
+
+The tile was built again from commit 00998c6 in the working checkout
+(``make tile-grt``, ``tile-final``, ``tile-views`` at 8 threads). Its
+first detailed route was killed by the kernel out of memory (26.3 GB)
+beside the top's development route below, and the second ran alone in 91
+minutes with 0 violations. Its ECO found nothing to do (0 hold buffers,
+0 swaps, setup +5.15 ps at SS), as in the clean run of section 8, and its
+processed LEF equals ``flow/top/tile_budget.lef``. The final database has
+the SHA-1 ``0d0e6d3c...``.
+
+The top of commit 6ca2cf1 was then built with a hold margin of 18 ps and
+slew and capacitance margins of 20% in its flow (development run 1, on
+release 1.1's tile views, 7 threads, in a work folder of its own). Global
+route gave +2.80 ps of setup and +18.00 ps of hold after repair, with 3,735
+hold buffers at the clock tree (2,795 endpoints). A scratch probe read the
+routed database with the ECO's own loading and corners:
+
+==============================================  =================
+Figure on the routed top                        Value
+==============================================  =================
+Setup at SS                                     -48.6 ps (145 endpoints under 0)
+Hold at FF                                      +3.83 ps
+Endpoints under 10 ps of hold                   2
+Standard-cell and port pins over 320 ps slew    22 (59 over 288 ps)
+Pins over their capacitance limit               0
+Detailed route                                  3 violations after 10 passes, peak 31.2 GB, 95 min
+==============================================  =================
+
+The setup misses are the dealer's age order (``window_tile``, ``older``),
+whose capture clock on ``spine_1_free`` arrives 80 ps before the launch
+clock on ``spine_0_free``; the route added about 50 ps to the path. The
+ECO's threshold swaps alone, in a second probe on the same database,
+brought setup to +7.9 ps with 227 swaps and left hold at +3.83 ps. The pins
+over the slew limit are long two-pin nets of 28 to 36 fF: a tile's
+``scan_out[20]`` driving a buffer 140 um away, ``scan_in[214]`` whose input
+buffer sits 132 um from its port, and two nets driven by small cells. The
+tiles' ``test_mode`` pins (1.3 to 1.6 ns) have no Liberty limit, since no
+tile logic reads that pin. With release 1.1's margin of 10 ps the ECO had
+found 99 endpoints (release 1.1) and 234 endpoints (the new tile's views on
+a top placed with release 1.1's) under its 10 ps, and had routed the whole
+top again each time.
+
+The router's sixth pass (stubborn tiles) raised its memory from 13.6 to
+28.6 GB while 14 violations became 3, which is what killed the tile's route
+beside it. The top's route now stops after five passes (peak 16.6 GB in
+this run), and the ECO routes the leftover violations' nets again.
+
+The ECO (``flow/common/eco.tcl``) now routes the nets of its new cells, and
+in its first pass the nets that the detailed route's violation report
+names, with every other wire held, in rounds of a session each with the
+rule check between them (``flow/common/eco_rounds.tcl``, on release 1.2's
+``eco_route.tcl`` and ``route_check.tcl``). A violation against a held wire
+becomes a keep-out for the next round. Where the local route fails, the
+whole design is routed as before. On the platform's small example design
+(scratch, outside the project): one hold buffer was routed in one round,
+and the rule check over the die then found the source's own 5 violations
+and no other; a net named in a report was routed again in two rounds
+behind one keep-out; with no rounds allowed, the fallback routed the whole
+design.
+
+The top's budget is now the new tile's views (``flow/top/tile_budget``,
+commit 115fd2f), so the top's own repairs meet the tile's boundary timing.
+
+Development run 2 (commit 07f281d's flow on release 1.1's tile views, 7
+threads) takes the top from synthesis through the five-pass route and the
+two ECO passes. Its figures are below.
+
+DEV2_TABLE
+
+10. Still open
+--------------
 
 - The clean run of release 1.3, its sign-off at both levels and its
   records (views list, pictures, results, ``runs/signoff.csv``). The top
   must be laid out again for the mend of section 7; the tile's RTL and
   flow are those of the run of section 8.
-- The top's ECO routes the whole top again whenever it adds a cell, and
-  its first pass on the new tile's views took over two hours (section 6).
-  With the tile's 155 minutes ahead of it and the sign-offs after it, the
-  clean run does not fit in a session's landing window as it stands. The
-  top must meet the tile's hold at its own clock tree and global route
-  (a budget with the tile's new timing), so that its ECO only swaps
-  threshold flavours, as the tile's now does.
-- The top's setup margin at global route is +2.84 ps on the dealer's age
-  order (section 6).
+- The clean run's time. The tile takes about 150 minutes to its views,
+  and each sign-off of the top about 45. The top's ECO must route locally
+  (section 9) for the run to fit in a session; the local route has run on
+  the platform's small example design and in development run 2 only.
+- The top's setup after detailed route (-48.6 ps at SS in development run
+  1) rests on the ECO's threshold swaps; the dealer's age order has its
+  capture and launch flops on two spine clock branches 80 ps apart.
+- Long two-pin nets over the slew limit after the top's route (section 9):
+  the flow's 20% slew margin did not keep them under it.
+- The memory figures of ``make signoff``'s ledger for the top's route
+  (18.5 GB) hold only while the route stops after five passes.
 - The path from the head reset register to the two ports has not been
   timed in a layout; the register also drives every synchronous reset of
   the head.
@@ -337,22 +410,30 @@ found while the run went on, so this run could not have been the release.
   check's bad input cannot slow the host by less than 0.1 cycles a row.
 - The scratch bench of section 2 is not in the repository; the bench's
   two chains stand for it.
-- Two mutants of release 1.3's draws survived the bench (CI of commit
-  0b4fb20). Commits fda4f68 and 1668e48 add tests for them: rows at and
-  next to the low limb of z in ``test=jobs``, and a window dealt while tile
-  0 is busy, which must start in the idle tile 1 at once, in
-  ``test=windows``. Each fails on its mutant applied by hand in a scratch
-  copy and passes on the design. The sign-off's mutant check has not run
-  on them yet. One of the 75 places of the carry-propagate AND in
+- Mutants. Commits fda4f68 and 1668e48 added tests for the two survivors
+  of release 1.3's first draws (rows at and next to the low limb of z in
+  ``test=jobs``; a window dealt while tile 0 is busy, which must start in
+  the idle tile 1 at once, in ``test=windows``). On commit a276c88 the
+  tile's draw left one survivor (29 of 30, 20 of 20) and the top's six
+  (27 of 30, 17 of 20), among them the dealer's age order with its "became
+  free" condition inverted where ``older[i][j]`` is set. Commit 00998c6
+  adds a third window: after tile 1 has freed window B's entries, window C
+  must go to tile 2 (column 1) and start there at once, its first ROW_SUM
+  at exactly r + 404 cycles. With the inversion for tiles 1 and 2 applied
+  by hand in a scratch copy, window B's check still passes and the run
+  fails at C's first row sum::
+
+      BENCH FAIL test=windows: beat 356: expected 173c4fb5f6d2eeca87217f17a8e8f23f tlast 0, got 138d233b15ca9cdbfb9cbba7ee34411d tlast 0
+
+  The top's draw on 00998c6 (``signoff run signoff/lku.toml --only
+  mutants``) catches the dealer's mutant in ``test=windows``: 27 of 30 and
+  18 of 20, with five survivors (2, 10, 18, 91, 92). The reset of the
+  collector's ``granted_tile`` stuck off changes nothing at the ports: the
+  first grant after a reset finds no term to arrive, so the register's
+  value is not read. One of the 75 places of the carry-propagate AND in
   ``start_limb0`` (level 4, bit 30) only turns a result of 0 into all ones,
   which the following adds treat as zero, so no input can show it.
-  On commit a276c88 (``signoff run --only lock,design,bench,mutants,
-  coverage`` at both levels, as CI runs them) the tile's draw leaves one
-  survivor (29 of 30, 20 of 20) and the top's six (27 of 30, 17 of 20).
-  The dealer's mutant survives: the sign-off inverts the condition of one
-  pair of the age order only, tiles 1 and 2 (read from the mutated
-  netlist), while the test judges the pair of tiles 0 and 1. It needs a
-  test with a third window. A new survivor, the reset of the collector's
-  ``granted_tile`` stuck off, changes nothing at the ports: the first grant
-  after a reset finds no term to arrive, so the register's value is not
-  read.
+- With the inversion by hand, the dealer's age order has no oldest free
+  tile, and the dealer sends the window to tile 0 with no credit left,
+  which overflows its input buffer: the dealer checks the credit only of
+  an open window's tile, not that of the first beat's.

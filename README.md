@@ -145,10 +145,20 @@ Open, and known limits (none of them a sign-off miss):
 - The top's hold slack at FF is +8.8 ps and its setup slack at SS +24.9 ps
   (flat: +24.9 ps and +6.2 ps, the latter inside the tiles): hold closes
   with little margin, on a scan path in the dealer at FF.
-- Release 1.3's clean run does not yet fit in one session: the top's ECO
-  routes the whole top again when it adds a cell, and its first pass on
-  the new tile's views took over two hours
+- Release 1.3's clean run has not been shown to fit in one session. The
+  top's ECO used to route the whole top again when it added a cell (over
+  two hours on the new tile's views). It now routes only the nets of its
+  new cells and of the detailed route's leftover violations, with every
+  other wire held, and the top is placed and routed on the new tile's
+  views with a hold margin of 18 ps and a route of five passes; of these,
+  the local route has run only on the platform's small example design and
+  in a development run of the top
   ([runs/release-1.3.rst](runs/release-1.3.rst), sections 6 and 9).
+- After the top's detailed route its setup misses by about 49 ps at SS on
+  the dealer's age order (capture and launch on two spine clock branches
+  80 ps apart), which the ECO's threshold swaps mend in a development run
+  (+7.9 ps), and long two-pin nets exceed the slew limit, which the ECO
+  buffers ([runs/release-1.3.rst](runs/release-1.3.rst), section 9).
 - The clean run takes about seven hours (415 minutes in the release run,
   whose flat sessions were started by hand in its checkout as soon as their
   inputs were there; [runs/release-1.1.rst](runs/release-1.1.rst), section

@@ -182,3 +182,8 @@ layout; their figures are in [function](function.rst).
 | top global route, collector mend | 91f4b11 | setup +2.84 ps, hold +10.02 ps, 0 overflow | [release-1.3](release-1.3.rst) |
 | CI dry run 14, fresh clone, empty HOME | a276c88 | 15 passed, 0 failed, 1,402 s | [release-1.3](release-1.3.rst) |
 | detailed route on a routed database, the platform's small example design, scratch | outside the project (probe script not kept) | with nothing changed, all 431 nets get a new wire length (4 violations after the first iteration, 45 in the first route): an ECO that adds a cell routes the whole design again | [release-1.3](release-1.3.rst) |
+| top mutant draw with the third window | 00998c6 | 27 of 30 and 18 of 20; the dealer's age-order mutant caught in `test=windows`; survivors 2, 10, 18, 91, 92 | [release-1.3](release-1.3.rst) |
+| tile from synthesis, working checkout | 00998c6 (tile RTL and flow of 5317416) | first detailed route killed out of memory (26.3 GB) beside the top's development route; second route alone 91 min, 0 violations; ECO without change (setup +5.15 ps); views written, LEF equal to the budget's | [release-1.3](release-1.3.rst) |
+| top development run 1, hold margin 18 ps, slew and capacitance margins 20% | 6ca2cf1 with the margins, release 1.1's tile views, 7 threads | global route +2.80 / +18.00 ps, 0 overflow; detailed route 3 violations after 10 passes, peak 31.2 GB; routed: setup -48.6 ps, hold +3.83 ps, 2 endpoints under 10 ps, 22 pins over 320 ps slew; ECO swaps alone +7.9 ps (probe) | [release-1.3](release-1.3.rst) |
+| local ECO route on the platform's small example design, scratch | flow of 07f281d | 1 hold buffer routed in 1 round, no new rule-check violation; a reported net routed again in 2 rounds; with 0 rounds the whole-design fallback routed | [release-1.3](release-1.3.rst) |
+| CI dry run 16, fresh clone, empty HOME | 49039b2, beside the top's development route | 15 passed, 0 failed, 1,359 s; mutants tile 29/30 and 20/20, top 27/30 and 18/20; coverage tile 99.3% / 98.7%, top 99.7% / 99.4% | [release-1.3](release-1.3.rst) |
