@@ -379,7 +379,30 @@ Development run 2 (commit 07f281d's flow on release 1.1's tile views, 7
 threads) takes the top from synthesis through the five-pass route and the
 two ECO passes. Its figures are below.
 
-DEV2_TABLE
+=============================================  ==========================================
+Step of development run 2                      Figure
+=============================================  ==========================================
+Global route, after repair                     +2.80 ps setup, +18.00 ps hold, 0 overflow
+Detailed route, five passes                    14 violations left (12 M3 spacing, mostly
+                                               to VSS at the head; 1 short; 1 EOL),
+                                               90 min, peak 17.3 GB
+ECO pass 1, analysis                           2 slew swaps; 21 pins over 288 ps, 18 slew
+                                               buffers; 2 hold buffers; 227 setup swaps
+Nets to route locally                          53 (the 20 new cells' and 13 leftover nets)
+Local route, round 1                           443, 76, 50, 35, 34, 34 violations in its
+                                               first six passes, 29 min, peak 11.5 GB
+=============================================  ==========================================
+
+The first round's router, with 37,658 nets held as special wires, did not
+converge, and the run was stopped in its seventh pass to land the session's
+work, so neither the fallback nor the second pass ran and the run's timing
+after the ECO was not read. Most of the 34 are M2 shorts. Each round's
+router now stops after eight passes (``ECO_ROUTE_END_ITER``), so that a
+local route that does not converge falls back to the whole top within
+about half an hour instead of running its 64 passes; on the small example
+design that setting routed one hold buffer in one round as before. As
+committed, the clean run's top ECO would therefore most likely route the
+whole top, as the flow before this section did.
 
 10. Still open
 --------------
@@ -390,8 +413,12 @@ DEV2_TABLE
   flow are those of the run of section 8.
 - The clean run's time. The tile takes about 150 minutes to its views,
   and each sign-off of the top about 45. The top's ECO must route locally
-  (section 9) for the run to fit in a session; the local route has run on
-  the platform's small example design and in development run 2 only.
+  (section 9) for the run to fit in a session. The local route works on
+  the platform's small example design, but on the top (development run 2)
+  its first round of 53 nets held at 34 violations, so the ECO would fall
+  back to a route of the whole top. The next candidates are routing the
+  leftover violations in the base route itself, and keeping the ECO's new
+  cells out of the congested head.
 - The top's setup after detailed route (-48.6 ps at SS in development run
   1) rests on the ECO's threshold swaps; the dealer's age order has its
   capture and launch flops on two spine clock branches 80 ps apart.

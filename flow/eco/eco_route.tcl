@@ -92,7 +92,11 @@ set flow_min_layer [$block getMinRoutingLayer]
 set flow_max_layer [$block getMaxRoutingLayer]
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 global_route -verbose
-detailed_route -droute_end_iter 64 -no_pin_access -output_drc $::env(ECO_ROUTE_DRC) -verbose 1
+set end_iteration 64
+if { [info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) != "" } {
+  set end_iteration $::env(ECO_ROUTE_END_ITER)
+}
+detailed_route -droute_end_iter $end_iteration -no_pin_access -output_drc $::env(ECO_ROUTE_DRC) -verbose 1
 $block setMinRoutingLayer $flow_min_layer
 $block setMaxRoutingLayer $flow_max_layer
 

@@ -150,10 +150,12 @@ Open, and known limits (none of them a sign-off miss):
   two hours on the new tile's views). It now routes only the nets of its
   new cells and of the detailed route's leftover violations, with every
   other wire held, and the top is placed and routed on the new tile's
-  views with a hold margin of 18 ps and a route of five passes; of these,
-  the local route has run only on the platform's small example design and
-  in a development run of the top
-  ([runs/release-1.3.rst](runs/release-1.3.rst), sections 6 and 9).
+  views with a hold margin of 18 ps and a route of five passes. The local
+  route works on the platform's small example design, but in a
+  development run of the top its first round (53 nets) held at 34
+  violations and was stopped, so the clean run's ECO would fall back to a
+  route of the whole top ([runs/release-1.3.rst](runs/release-1.3.rst),
+  sections 6 and 9).
 - After the top's detailed route its setup misses by about 49 ps at SS on
   the dealer's age order (capture and launch on two spine clock branches
   80 ps apart), which the ECO's threshold swaps mend in a development run
