@@ -188,3 +188,4 @@ layout; their figures are in [function](function.rst).
 | local ECO route on the platform's small example design, scratch | flow of 07f281d | 1 hold buffer routed in 1 round, no new rule-check violation; a reported net routed again in 2 rounds; with 0 rounds the whole-design fallback routed | [release-1.3](release-1.3.rst) |
 | CI dry run 16, fresh clone, empty HOME | 49039b2, beside the top's development route | 15 passed, 0 failed, 1,359 s; mutants tile 29/30 and 20/20, top 27/30 and 18/20; coverage tile 99.3% / 98.7%, top 99.7% / 99.4% | [release-1.3](release-1.3.rst) |
 | top development run 2, flow of 07f281d | 07f281d, release 1.1's tile views, 7 threads | global route +2.80 / +18.00 ps; detailed route 5 passes, 14 violations, 90 min, peak 17.3 GB; ECO pass 1: 18 slew and 2 hold buffers, 227 swaps; local route of 53 nets held at 34 violations after 6 passes (29 min), stopped | [release-1.3](release-1.3.rst) |
+| CI dry run 17, fresh clone, empty HOME | 6a6060c | 15 passed, 0 failed, 1,290 s | [release-1.3](release-1.3.rst) |
