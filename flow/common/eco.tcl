@@ -276,10 +276,14 @@ utl::info FLW 984 "Swapped $swapped cells to a faster threshold flavour."
 # ECO's own nets where the route is local
 set routed_locally 0
 set leftover [dict create]
+set leftover_keepouts {}
 if { [env_var_exists_and_non_empty ECO_LOCAL_ROUTE_ROUNDS] } {
   source $::env(COMMON_FLOW_DIR)/eco_rounds.tcl
   if { [env_var_exists_and_non_empty ECO_SOURCE_DRC] } {
     set leftover [eco_report_nets $block $::env(ECO_SOURCE_DRC)]
+    # A leftover violation against a supply net or a macro is cleared by a
+    # keep-out there, which the net's new route must go round.
+    set leftover_keepouts [eco_fixed_keepouts $block $::env(ECO_SOURCE_DRC)]
   }
   utl::info FLW 977 "[dict size $leftover] nets of the source's route violations."
   if { [dict size $leftover] > 0 } {
@@ -354,7 +358,7 @@ if { $::reroute } {
     local_note "[dict size $route] nets to route: [lsort [dict keys $route]]"
     write_db $results/${stem}_pins.odb
     if { [catch { eco_route_rounds $block $results/${stem}_pins.odb $route $results $stem \
-                    $::env(ECO_LOCAL_ROUTE_ROUNDS) $::env(ECO_CHECK_STRIP_UM) local_note } routed] } {
+                    $::env(ECO_LOCAL_ROUTE_ROUNDS) $::env(ECO_CHECK_STRIP_UM) local_note $leftover_keepouts } routed] } {
       local_note "local route failed, the whole design is routed: $routed"
     } else {
       local_note "local route: $routed"

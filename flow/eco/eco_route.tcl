@@ -11,6 +11,10 @@
 # sign-off holds unchanged; the database keeps the flow's routing layers.
 # The router's violations go to ECO_ROUTE_DRC, and the box of the routed
 # wires, 2 um wider on each side, to ECO_ROUTE_AREA (database units).
+# With ECO_ROUTE_FAR_UM, a held net with no shape within that distance of
+# a routed net's pins is held without its shapes: the router then neither
+# routes it nor reads its wires. Each pass of the router walks the whole
+# die, and on the top the held wires are millions of shapes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(ECO_ROUTE_IN)
@@ -22,27 +26,71 @@ set channel [open $::env(ECO_ROUTE_NETS) r]
 foreach name [split [string trim [read $channel]] "\n"] {
   set net [$block findNet $name]
   if { $net == "NULL" } {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if { $net == "NULL" } {
     utl::error FLW 980 "No net $name."
   }
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
   $net clearGuides
-  dict set route $name $net
+  dict set route [$net getName] $net
 }
 close $channel
+
+# Regions of the route: each routed net's pin box, ECO_ROUTE_FAR_UM wider
+# on each side. A held net with no shape in any region is held without its
+# shapes, as a special net that the router neither routes nor sees; the
+# rule check after the round, in a session of its own, sees every wire.
+set far_buckets [dict create]
+set far_boxes {}
+set far_size [expr { 20 * $dbu }]
+if { [info exists ::env(ECO_ROUTE_FAR_UM)] && $::env(ECO_ROUTE_FAR_UM) != "" } {
+  set far [expr { round($::env(ECO_ROUTE_FAR_UM) * $dbu) }]
+  dict for { name net } $route {
+    set box [$net getTermBBox]
+    set b [list [expr { [$box xMin] - $far }] [expr { [$box yMin] - $far }] [expr { [$box xMax] + $far }] [expr { [$box yMax] + $far }]]
+    set index [llength $far_boxes]
+    lappend far_boxes $b
+    for { set i [expr { [lindex $b 0] / $far_size }] } { $i <= [lindex $b 2] / $far_size } { incr i } {
+      for { set j [expr { [lindex $b 1] / $far_size }] } { $j <= [lindex $b 3] / $far_size } { incr j } {
+        dict lappend far_buckets $i,$j $index
+      }
+    }
+  }
+}
+proc near_route { x1 y1 x2 y2 } {
+  global far_buckets far_size far_boxes
+  for { set i [expr { $x1 / $far_size }] } { $i <= $x2 / $far_size } { incr i } {
+    for { set j [expr { $y1 / $far_size }] } { $j <= $y2 / $far_size } { incr j } {
+      if { ![dict exists $far_buckets $i,$j] } {
+        continue
+      }
+      foreach index [dict get $far_buckets $i,$j] {
+        lassign [lindex $far_boxes $index] bx1 by1 bx2 by2
+        if { $x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 
 # Hold every other wire
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 set held {}
+set shapeless 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [dict exists $route [$net getName]] || [$net getWire] == "NULL" } {
     continue
   }
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net FIXED]
+  set boxes {}
+  set near [expr { [llength $far_boxes] == 0 }]
   $path_iterator begin $wire
   while { [$path_iterator getNextPath $path] } {
     while { [$path_iterator getNextShape $path_shape] } {
@@ -53,18 +101,33 @@ foreach net [$block getNets] {
         if { $via == "NULL" } {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        lappend boxes [list $via [$point getX] [$point getY]]
+        if { !$near && [near_route [$point getX] [$point getY] [$point getX] [$point getY]] } {
+          set near 1
+        }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if { !$near && [near_route [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
+          set near 1
+        }
       }
     }
+  }
+  set swire [odb::dbSWire_create $net FIXED]
+  if { $near } {
+    foreach box $boxes {
+      odb::dbSBox_create $swire {*}$box NONE
+    }
+  } else {
+    incr shapeless
   }
   $wire detach
   $net setSpecial
   $net clearGuides
   lappend held $net $wire
 }
-puts "eco_route: [dict size $route] nets to route, [expr { [llength $held] / 2 }] routed nets held as special wires"
+puts "eco_route: [dict size $route] nets to route, [expr { [llength $held] / 2 }] routed nets held as special wires, $shapeless of them far from the route and held without shapes ([clock format [clock seconds] -format %T])"
 
 # Keep-outs: a box on one layer where a routed wire must not go, around a
 # violation against a held wire that cannot be routed again. Each is an

@@ -102,12 +102,19 @@ TOP_ECO_COMMON = ECO_SDC=$(TOP_ROOT)/constraints/lku.sdc \
 	  ECO_SLEW_LIMIT_PS=320 ECO_SLEW_SWAP_MARGIN=3
 # New cells are routed locally, with every other wire held, in at most six
 # rounds (flow/common/eco_rounds.tcl); the first pass also routes the nets
-# of the detailed route's leftover violations. Each round's router stops
-# after eight passes, so that a local route that does not converge falls
-# back to the whole top within about half an hour: in the top's development
-# run 2 the first round's 53 nets held at 34 violations from the fourth
-# pass on, at about five minutes a pass.
-TOP_ECO_LOCAL  = ECO_LOCAL_ROUTE_ROUNDS=6 ECO_ROUTE_END_ITER=8 ECO_CHECK_STRIP_UM=100 ECO_ROUTING_LAYERS=M2-M7
+# of the detailed route's leftover violations, behind keep-outs where they
+# met a supply net or a tile above M2. Each round routes only the nets of
+# the violations that the round before left, with the held nets that they
+# name, and its router stops after eight passes. Held nets more than 15 um
+# from every routed net's pins are held without their shapes, which took
+# the first pass of a round of 6 nets from about 10 to under 3 minutes.
+# In the top's development run 3 (the routed database of run 2), the first
+# round's 53 nets came to 2 violations in 36 minutes and the second round
+# to none, but the rule check then found 16 violations against held
+# wires; M2 keep-outs beside two nets' pins made the later rounds fail, so
+# keep-outs now stay off M1 and M2.
+TOP_ECO_LOCAL  = ECO_LOCAL_ROUTE_ROUNDS=6 ECO_ROUTE_END_ITER=8 ECO_CHECK_STRIP_UM=100 ECO_ROUTING_LAYERS=M2-M7 \
+	  ECO_ROUTE_FAR_UM=15
 TOP_ECO_PASS1  = $(TOP_ECO_COMMON) $(TOP_ECO_LOCAL) ECO_LOCAL_STEM=eco_local \
 	  ECO_SOURCE_DRC=$(TOP_WORK)/reports/asap7/lku/base/5_route_drc.rpt \
 	  ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
