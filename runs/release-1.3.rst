@@ -413,12 +413,15 @@ whole top, as the flow before this section did.
   flow are those of the run of section 8.
 - The clean run's time. The tile takes about 150 minutes to its views,
   and each sign-off of the top about 45. The top's ECO must route locally
-  (section 9) for the run to fit in a session. The local route works on
-  the platform's small example design, but on the top (development run 2)
-  its first round of 53 nets held at 34 violations, so the ECO would fall
-  back to a route of the whole top. The next candidates are routing the
-  leftover violations in the base route itself, and keeping the ECO's new
-  cells out of the congested head.
+  (sections 9 and 11) for the run to fit in a session. In development
+  run 3 its rounds routed the new cells' nets to no router violation in
+  two rounds, but keep-outs on M2 then failed; with them kept off M1 and
+  M2 a probe from that point finished in two rounds, but the whole ECO
+  with that code has not run, and 97 violations between held wires in
+  the checked area were not read.
+- The tile's scan-enable pins over the slew limit after its route
+  (section 11), which fails the tile's sign-off as the clean run would
+  build it.
 - The top's setup after detailed route (-48.6 ps at SS in development run
   1) rests on the ECO's threshold swaps; the dealer's age order has its
   capture and launch flops on two spine clock branches 80 ps apart.
@@ -464,3 +467,81 @@ whole top, as the flow before this section did.
   tile, and the dealer sends the window to tile 0 with no credit left,
   which overflows its input buffer: the dealer checks the credit only of
   an open window's tile, not that of the first beat's.
+
+11. The ECO's route in rounds, and the tile's slew at sign-off
+--------------------------------------------------------------
+
+Probes on the database that the ECO of development run 2 wrote before its
+local route (its new cells placed, their nets without wires), each one
+round of ``eco_route.tcl`` at 4 threads and eight passes, scratch copies
+of the scripts:
+
+==========================================================  ===============================================
+Probe                                                       Violations after each pass, time
+==========================================================  ===============================================
+The 40 nets of the 20 new cells, leftover nets held         189, 38, 25, 22, 22, 4, 4, 3; 39 min
+The same with 1,164 held nets near the new cells and the    7,455, 1,342, ..., 218, 200; 68 min
+leftover violations (1 um) routed as well
+The 3 violations' 6 nets (3 routed, 3 held) on the first    79, 14, 6, 5, 5, 2, 2, 2; 13 min
+probe's result, far nets held without shapes
+The 13 leftover nets behind keep-outs at their 14           278, 50, 37, 10, 10, 1, 1, 1
+violations, far nets held without shapes
+==========================================================  ===============================================
+
+The router's first two passes walk the whole die and take most of a
+round's time. A held net more than 15 um from every routed net's pins is
+now held without its shapes; on the 40 nets that gave the same violations
+pass for pass and the same first pass (10.4 against 10.3 minutes), so it
+did not shorten a round there. The first pass of the 6-net round took
+under 3 minutes, but no probe of those nets ran without it, so the gain
+is not measured. Routing the neighbours as well (second row) made the
+route worse, so a round now routes only the nets of the last round's
+violations with the held nets that they name (commit bdec2c7), and the
+leftover violations against a supply net or a tile get keep-outs from the
+start.
+
+Development run 3 ran that ECO (before its last change) on a copy of
+development run 2's routed top, with the views of the tile of section 9
+(``make top-eco-routed``, 8 threads). Its first pass put in the same 18
+slew and 2 hold buffers and 227 swaps. Round 1 routed the 53 nets behind
+14 keep-outs to 2 router violations in 36 minutes, round 2 their 4 nets
+to none in 6 minutes; the rule check over their area then found 16
+violations between the routed nets and held wires (corner spacing on M3,
+end-of-line on M4), which became keep-outs. In rounds 3 to 6 two nets
+met M2 keep-outs beside their own pins, the route failed after six rounds
+(FLW-0969), and the ECO fell back to a route of the whole top, which was
+stopped. Keep-outs now stay off M1 and M2, where a violation against a
+held net routes that net again instead (commit bdec2c7). A probe of that
+code (``eco_route_rounds`` of bdec2c7 in a scratch session, 8 threads)
+started from run 3's sixth-round database with the three nets of its
+last violations and run 3's keep-outs less those on M2: round 1 routed
+the 3 nets with no router violation in 6 minutes, its rule check found 4
+violations on them (3 keep-outs on M3, 1 held net routed again for M2),
+and round 2 routed 3 nets with no router violation and no rule-check
+violation on a routed net. That rule check found 97 violations in the
+checked area between held wires alone, which were not read further: they
+may be the detailed route's own, or left by run 3's later rounds, and the
+sign-off's ``routing`` check would count them. The whole ECO with this
+code has not run, so the ECO's timing after its route was not read.
+
+The tile of section 9 had not been signed off. ``signoff run
+signoff/lku_tile.toml`` on it (development, not the release bars) gave 26
+checks passed and two failed (excerpt:
+``runs/excerpts/signoff_tile-dev-00998c6.txt``):
+
+- ``electrical``: 20 pins over the 320 ps slew limit at SS and FF and 17
+  at TT, in both modes, all scan-enable pins of the datapath's flops
+  (worst ``u_datapath/conjugate[0][81]``, 347.6 ps at SS and 354.7 ps at
+  FF). The tile's flow repairs slew with no margin and its ECO repairs
+  none, so the route's drift over the estimate stands.
+- ``record``: setup +5.15 ps against the +50.9 ps that ``runs/signoff.csv``
+  holds from an earlier tile; the clean run's record pass writes the new
+  figures first.
+
+Setup +5.15 ps, hold +8.95 ps, 37.00 mW, bench 15 of 15. The ECO's slew
+repair tried on that tile (limit 320 ps, drivers of pins within 10% go a
+flavour faster, a buffer where a pin stays within 2%) swapped 6 drivers
+and left 2 pins over 313.6 ps, for which it put in 1 buffer; the tile's
+ECO then routes the whole tile again (about 90 minutes), and that run was
+stopped. The tile needs a slew margin in its flow, which changes the tile
+and so its views and the top's budget, or a local route in its ECO.

@@ -106,13 +106,16 @@ TOP_ECO_COMMON = ECO_SDC=$(TOP_ROOT)/constraints/lku.sdc \
 # met a supply net or a tile above M2. Each round routes only the nets of
 # the violations that the round before left, with the held nets that they
 # name, and its router stops after eight passes. Held nets more than 15 um
-# from every routed net's pins are held without their shapes, which took
-# the first pass of a round of 6 nets from about 10 to under 3 minutes.
+# from every routed net's pins are held without their shapes; on 40 nets
+# that changed neither the violations nor the first pass's 10 minutes, and
+# a round of 6 nets took under 3 minutes for its first pass (not measured
+# without it).
 # In the top's development run 3 (the routed database of run 2), the first
 # round's 53 nets came to 2 violations in 36 minutes and the second round
 # to none, but the rule check then found 16 violations against held
 # wires; M2 keep-outs beside two nets' pins made the later rounds fail, so
-# keep-outs now stay off M1 and M2.
+# keep-outs now stay off M1 and M2 (from that point, two more rounds then
+# left no violation on a routed net, in a probe).
 TOP_ECO_LOCAL  = ECO_LOCAL_ROUTE_ROUNDS=6 ECO_ROUTE_END_ITER=8 ECO_CHECK_STRIP_UM=100 ECO_ROUTING_LAYERS=M2-M7 \
 	  ECO_ROUTE_FAR_UM=15
 TOP_ECO_PASS1  = $(TOP_ECO_COMMON) $(TOP_ECO_LOCAL) ECO_LOCAL_STEM=eco_local \

@@ -140,7 +140,7 @@ in one clean run. Release 1.2 is not released: its ECO
 failed the sign-off's `routing` check in its clean run, and its patch is
 now part of release 1.3's RTL.
 
-Open, and known limits (none of them a sign-off miss):
+Open, and known limits:
 
 - The top's hold slack at FF is +8.8 ps and its setup slack at SS +24.9 ps
   (flat: +24.9 ps and +6.2 ps, the latter inside the tiles): hold closes
@@ -149,13 +149,25 @@ Open, and known limits (none of them a sign-off miss):
   top's ECO used to route the whole top again when it added a cell (over
   two hours on the new tile's views). It now routes only the nets of its
   new cells and of the detailed route's leftover violations, with every
-  other wire held, and the top is placed and routed on the new tile's
-  views with a hold margin of 18 ps and a route of five passes. The local
-  route works on the platform's small example design, but in a
-  development run of the top its first round (53 nets) held at 34
-  violations and was stopped, so the clean run's ECO would fall back to a
-  route of the whole top ([runs/release-1.3.rst](runs/release-1.3.rst),
-  sections 6 and 9).
+  other wire held, in rounds that each route only the nets of the last
+  round's violations. In development run 3 of the top (on run 2's routed
+  database) its first two rounds routed 53 nets to no router violation in
+  42 minutes, but the rule check then found 16 violations against held
+  wires, keep-outs on M2 beside two nets' pins failed three rounds
+  running, and the ECO fell back to a route of the whole top, which was
+  stopped. Keep-outs now stay off M1 and M2; a probe of that code from
+  run 3's last round finished in two rounds, but the whole ECO with it
+  has not run, and that probe's rule check found 97 violations between
+  held wires in its area, not yet read
+  ([runs/release-1.3.rst](runs/release-1.3.rst), sections 9 and 11).
+- A sign-off miss found in development: the tile of commit 00998c6, as
+  the clean run builds it, fails the sign-off's `electrical` check with
+  17 to 20 scan-enable pins over the 320 ps slew limit at each corner and
+  mode (worst 355 ps at FF), since the tile's flow repairs slew with no
+  margin and its ECO repairs none. The ECO's slew repair, tried on that
+  tile, swapped 6 drivers and left 1 net to buffer, which the tile's ECO
+  would route by routing the whole tile again; this is not mended
+  ([runs/release-1.3.rst](runs/release-1.3.rst), section 11).
 - After the top's detailed route its setup misses by about 49 ps at SS on
   the dealer's age order (capture and launch on two spine clock branches
   80 ps apart), which the ECO's threshold swaps mend in a development run

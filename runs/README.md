@@ -189,3 +189,9 @@ layout; their figures are in [function](function.rst).
 | CI dry run 16, fresh clone, empty HOME | 49039b2, beside the top's development route | 15 passed, 0 failed, 1,359 s; mutants tile 29/30 and 20/20, top 27/30 and 18/20; coverage tile 99.3% / 98.7%, top 99.7% / 99.4% | [release-1.3](release-1.3.rst) |
 | top development run 2, flow of 07f281d | 07f281d, release 1.1's tile views, 7 threads | global route +2.80 / +18.00 ps; detailed route 5 passes, 14 violations, 90 min, peak 17.3 GB; ECO pass 1: 18 slew and 2 hold buffers, 227 swaps; local route of 53 nets held at 34 violations after 6 passes (29 min), stopped | [release-1.3](release-1.3.rst) |
 | CI dry run 17, fresh clone, empty HOME | 6a6060c | 15 passed, 0 failed, 1,290 s | [release-1.3](release-1.3.rst) |
+| ECO route probes on development run 2's ECO database, scratch copies of the scripts | flow of 6a6060c with the round and far-net changes of bdec2c7 | 40 new-cell nets: 3 violations after 8 passes, 39 min; with 1,164 neighbours routed too: 200; 6 nets of those 3: 2; 13 leftover nets behind keep-outs: 1 | [release-1.3](release-1.3.rst) |
+| top development run 3, ECO in rounds on run 2's routed top | bdec2c7 before its last change (keep-outs on M2), tile views of 00998c6 | 18 slew and 2 hold buffers, 227 swaps; rounds: 53 nets to 2 violations (36 min), 4 nets to 0 (6 min), rule check 16; rounds 3 to 6 failed on M2 keep-outs beside pins; fallback stopped | [release-1.3](release-1.3.rst) |
+| tile sign-off, development (no release bars) | tile of 00998c6, checkout 9d2bd2d | SIGNOFF FAIL: 26 passed; `electrical` 20 scan-enable pins over 320 ps at SS (347.6 ps), 354.7 ps at FF; `record` against an earlier tile's row; setup +5.15 ps, hold +8.95 ps, 37.00 mW | [release-1.3](release-1.3.rst) |
+| tile ECO with slew repair, probe | tile of 00998c6, bdec2c7's eco.tcl with slew settings on the command line | 6 driver swaps, 1 buffer left to route (whole tile), stopped | [release-1.3](release-1.3.rst) |
+| ECO rounds without M2 keep-outs, probe from development run 3's sixth round | bdec2c7's `eco_route_rounds`, scratch session, 8 threads | 3 nets: round 1 no router violation, 4 rule-check violations on them; round 2 none on a routed net (97 between held wires in the area, not read) | [release-1.3](release-1.3.rst) |
+| CI dry run 18, fresh clone, empty HOME | bdec2c7 | 15 passed, 0 failed, 1,619 s | [release-1.3](release-1.3.rst) |
