@@ -131,8 +131,9 @@ project's own checks, each seen to fail on a bad input
 [runs/eco-1.2.rst](runs/eco-1.2.rst),
 [runs/release-1.2.rst](runs/release-1.2.rst),
 [runs/release-1.3.rst](runs/release-1.3.rst),
-[runs/own-checks.rst](runs/own-checks.rst)). Nothing is pending:
-there is no `signoff/pending`. Release 1.3 is open (above): its RTL passes
+[runs/own-checks.rst](runs/own-checks.rst)). One miss is pending (`signoff/pending`): the tile of release 1.3's RTL,
+as the clean run builds it, has 17 to 20 scan-enable pins over the slew
+limit (below). Release 1.3 is open (above): its RTL passes
 the bench at both levels with the new tests of the row rate after a chain
 of jobs, of `rst_n` falling in mid-cycle and of host pauses that give one
 tile two windows in a row, and its layouts and sign-off are still to come
