@@ -195,3 +195,4 @@ layout; their figures are in [function](function.rst).
 | tile ECO with slew repair, probe | tile of 00998c6, bdec2c7's eco.tcl with slew settings on the command line | 6 driver swaps, 1 buffer left to route (whole tile), stopped | [release-1.3](release-1.3.rst) |
 | ECO rounds without M2 keep-outs, probe from development run 3's sixth round | bdec2c7's `eco_route_rounds`, scratch session, 8 threads | 3 nets: round 1 no router violation, 4 rule-check violations on them; round 2 none on a routed net (97 between held wires in the area, not read) | [release-1.3](release-1.3.rst) |
 | CI dry run 18, fresh clone, empty HOME | bdec2c7 | 15 passed, 0 failed, 1,619 s | [release-1.3](release-1.3.rst) |
+| CI dry run 19, fresh clone, empty HOME | c5f88b1 (with `signoff/pending`) | 15 passed, 0 failed, 1,400 s | [release-1.3](release-1.3.rst) |
